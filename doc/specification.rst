@@ -58,6 +58,16 @@ the window-busy flag is set. The flag is set in the cycle in which a closing
 flit leaves F1, so that a closing flit right behind it already waits, and it
 is cleared by a ``win_done`` pulse from the top.
 
+Two registers of the queue serve the entry enables alone. The head
+register's select between F0 and the oldest entry is a registered copy of
+the queue's empty flag, so that the select's fan-out to every payload bit
+along the strip is not on the path from the count to the entry enables. A
+copy of the head's close bit, on the ungated clock and loaded with the head
+register, feeds the hold of a closing head and the window-busy flag, so that
+the head register's own close bit, placed beside its loads downstream, is
+not on that path either. Both were added after the RTL freeze (see Outline
+at RTL freeze).
+
 The front returns a credit for each flit that leaves F1, one per cycle, and
 counts the credits that it owes. It holds credits back while a dump, clear or
 init operation waits for a slot, and while the queue holds a flit behind the
@@ -254,6 +264,17 @@ Level          Cells (um2)     Macros (um2)      Core (um)         Die (um)
 
 The bank's cells include the 292 um2 kept for the hold buffers of its SRAM
 inputs. The top's macros are its two window SRAMs and the five partitions.
+
+Changes to ``rtl/`` after the freeze:
+
+- The front's queue: a registered copy of the empty flag as the head
+  register's select, and a copy of the head's close bit for the queue's own
+  control. The front's sign-off in run r10 missed setup by 60.3 ps on the
+  enables of the queue's entry clock gates, whose paths ran from the count
+  through the select's buffer tree down the strip and back, and from the
+  close bit at the south end of the strip. The front then needs 5,618 um2
+  of cells, which the flow holds in the frozen outline at a start
+  utilization of 50.1%.
 
 Resets, clocks and test
 -----------------------

@@ -9,6 +9,9 @@ set macro_gds {}
 # The front is a strip as tall as the bank column, so only its width follows
 # from the synthesized area.
 set core_utilization 0.50
+# the core width of the outline at RTL freeze (the specification's Outline
+# at RTL freeze), which the floorplan holds
+set frozen_core_width 35.370
 set core_margin 0.54
 set die_height $column_height
 set macro_halo {0 0}

@@ -1,12 +1,21 @@
 # saa_front floorplan
 
-# size the strip from the synthesized area
+# Size the strip from the synthesized area, and hold it to the outline of the
+# RTL freeze, which the sign-off holds as a goal and the top's floorplan
+# assumes: a netlist changed after the freeze starts at the utilization that
+# the frozen outline gives it.
 lassign [design_area] cell_area macro_area
 set core_height [expr {$die_height - 2 * $core_margin}]
 set core_width [snap_up [expr {($cell_area + $macro_area) / ($core_utilization * $core_height)}] $site_width]
+if {$core_width != $frozen_core_width} {
+  puts [format "saa_front: the area gives a core %.3f um wide, held at the frozen %.3f um" \
+    $core_width $frozen_core_width]
+  set core_width $frozen_core_width
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
-puts [format "saa_front: cells %.1f um2 with scan, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "saa_front: cells %.1f um2 with scan, core %.3f x %.3f um, die %.3f x %.3f um, start utilization %.1f%%" \
+  $cell_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -39,13 +39,16 @@ module saa_front_queue
   logic [DEPTH-1:0]                   write_select;
   logic [DEPTH-1:0]                   read_select;
   logic [COUNT_BITS-1:0]              count;
+  logic [COUNT_BITS-1:0]              count_next;
+  logic                               select_f0;
+  logic                               close_copy;
   logic [ENTRY_BITS-1:0]              f0_entry;
   logic [ENTRY_BITS-1:0]              head_entry;
   logic [ENTRY_BITS-1:0][DEPTH-1:0]   read_terms;
   logic [ENTRY_BITS-1:0]              read_entry;
 
   // hold a closing head while the previous window drains
-  assign head_leave = head_valid & !(head_close & window_busy);
+  assign head_leave = head_valid & !(close_copy & window_busy);
   assign head_free = !head_valid | head_leave;
 
   // bypass the entries when none is waiting
@@ -54,6 +57,7 @@ module saa_front_queue
   assign push = f0_accept & !(empty & head_free);
   assign head_load = pop | (f0_accept & empty & head_free);
   assign backlog = !empty;
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
 
   assign f0_entry = {f0_close, f0_payload};
 
@@ -83,7 +87,10 @@ module saa_front_queue
     assign read_entry[bit_index] = |read_terms[bit_index];
   end
 
-  // load the head register from F0 or from the oldest entry
+  // Load the head register from F0 or from the oldest entry. The select is a
+  // registered copy of empty (count == 0 after every edge): it fans out to
+  // every payload bit along the strip, and a copy of its own keeps that
+  // tree off the entry enables, which empty also feeds through push.
   saa_clock_gate u_head_clock_gate (
     .clock       (clock),
     .enable      (head_load),
@@ -92,10 +99,20 @@ module saa_front_queue
   );
 
   always_ff @(posedge head_clock) begin
-    head_entry <= empty ? f0_entry : read_entry;
+    head_entry <= select_f0 ? f0_entry : read_entry;
   end
 
   assign head_close = head_entry[PAYLOAD_BITS];
+
+  // A copy of the head's close bit on the ungated clock, loaded with the
+  // head register. The head register's own close bit sits beside its loads
+  // downstream, and the copy keeps head_leave, and through push the entry
+  // enables, off that wire.
+  always_ff @(posedge clock) begin
+    if (head_load) begin
+      close_copy <= select_f0 ? f0_close : read_entry[PAYLOAD_BITS];
+    end
+  end
   assign head_payload = head_entry[PAYLOAD_BITS-1:0];
 
   // Track occupancy and the window-busy flag. The flag starts set, because
@@ -106,6 +123,7 @@ module saa_front_queue
       write_select <= DEPTH'(1);
       read_select <= DEPTH'(1);
       count <= '0;
+      select_f0 <= 1'b1;
       head_valid <= 1'b0;
       window_busy <= 1'b1;
     end else begin
@@ -115,9 +133,10 @@ module saa_front_queue
       if (pop) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      count <= count_next;
+      select_f0 <= count_next == '0;
       head_valid <= !head_free | head_load;
-      window_busy <= (window_busy & !window_done) | (head_leave & head_close);
+      window_busy <= (window_busy & !window_done) | (head_leave & close_copy);
     end
   end
 
