@@ -80,6 +80,7 @@ hold                       -80.9 ps        +7.5 ps
 ========================  ==============  ==============
 
 The detailed router is held to M7 by setting the routing layers again
+before it runs (it rejects ``-top_routing_layer``, DRT-0510).
 
 Front, rebuilt with the scaled capacitance and repaired
 -------------------------------------------------------
@@ -118,8 +119,6 @@ cannot take back 60 ps; the enable logic has to sit at the middle of the
 strip, or each region's gate has to form its own enable from ``push`` and
 its entry's write select. That change to the floorplan is not made yet.
 
-
-
 ``signoff run signoff/saa_front.toml`` on the front's final layout of r10
 gives SIGNOFF OPEN: 25 checks pass (DRC, LVS, drop, equiv and gatesim among
 them), and three are open::
@@ -146,8 +145,6 @@ setup -1.7 ps and hold -14.0 ps on the extracted layout, with no slew
 violation against the Liberty limits; its repair round was stopped at 7
 routing violations to free the machine. Neither top has been taken to GDS
 or through sign-off.
-
-before it runs (it rejects ``-top_routing_layer``, DRT-0510).
 
 Release run of commit ``227b268``
 ---------------------------------

@@ -15,3 +15,19 @@ saa_bank,setup_slack_ns,0.013881
 saa_bank,synth_cells,11639
 saa_bank,timed_endpoints,16177
 saa_bank,wire_length_um,116136
+saa_front,bench_groups_per_cycle,1
+saa_front,bench_sustained_end_ns,14048
+saa_front,bench_sustained_start_ns,2048
+saa_front,bench_window_latency_cycles,12
+saa_front,cell_area_um2,6400.21
+saa_front,core_area_um2,11211.6
+saa_front,die_area_um2,11593.3
+saa_front,excepted_endpoints,0
+saa_front,exceptions,1
+saa_front,hold_slack_ns,0.003538
+saa_front,period_ns,1
+saa_front,power_mw,17.8
+saa_front,setup_slack_ns,0.03604
+saa_front,synth_cells,33735
+saa_front,timed_endpoints,41396
+saa_front,wire_length_um,352121
