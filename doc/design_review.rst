@@ -68,7 +68,8 @@ flow run, and its state says whether that run has been made and passed.
      - static drop with the bumps of the integration notes as sources: bank
        0.33% and 0.37% (r08), front 0.26% and 0.19% (r09), both within
        0.5%; top 5.4% and 4.8% on the r09 layout with its new straps (r10),
-       over its 2.5%; open
+       over its 2.5%, with 8.0 mW counted for each counter macro where the
+       requirements take 2.5 mW (r11); open
    * - R6
      - The partitions had no port budgets, so their own sign-off could not
        constrain ``upd_inc`` and the other ports.
@@ -78,7 +79,7 @@ flow run, and its state says whether that run has been made and passed.
        configuration.
      - early check of each partition's constraints in CI; the bank's own
        sign-off against its budgets passes (r08, and in the release run of
-       r10); the front misses hold by 1.8 ps at FF on one path (r10);
+       r10); the front's own sign-off against its budgets passes (r11);
        flat timing of the whole design fails in both modes (release run of
        r10: setup -232.9 ps at SS from the scan inputs into the banks);
        open
@@ -157,8 +158,8 @@ flow run, and its state says whether that run has been made and passed.
      - serious
      - Shift mode holds ``scan_mode`` at 1 and leaves ``scan_en`` free.
      - early check of mode shift in CI; shift-mode hold at FF: bank +6.4 ps
-       (r08, and in the release run of r10), front -1.8 ps on one path
-       (r10), top -283.7 ps across its two clocks in the release run, which
+       (r08, and in the release run of r10), front +3.5 ps (r11), top
+       -283.7 ps across its two clocks in the release run, which
        the corrected shift constraints meet on the r09 layout but for one
        path at -3.4 ps (r10); the scan shift simulation passes on all 27
        chains of the routed design (release run of r10); open

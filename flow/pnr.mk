@@ -11,6 +11,9 @@ SIGNOFF_SDC_TCL ?= $(abspath $(dir $(realpath $(shell command -v signoff)))../sd
 # of a full build. The router's result depends on the thread count, which is
 # therefore fixed here and counted in the stage's inputs.
 ROUTE_THREADS_saa_front := 8
+# The top's detailed routing works with guides up to M8 and took 45 minutes
+# at 4 threads.
+ROUTE_THREADS_saa := 8
 
 # Inputs of a level; NETLIST_<level> and SDC_<level> may point elsewhere.
 netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth/netlist.v)

@@ -24,6 +24,8 @@ r10     saa_front   release     -140.1     -7,850    -2.7      0         0      
 r10     saa         release     -73.7      --        +6.8      0         0        76,111
 r10     saa_front   repair      -60.3      -1,539    -1.8      0         0        11,212
 r10     saa         repair      -1.7       -1.7      -14.0     0         0        76,111
+r11     saa_front   sign-off    +36.0      0         +3.5      0         0        11,212
+r11     saa         global rt.  +23.1      --        +11.2     0         2        76,111
 ======  ==========  ==========  =========  ========  ========  ========  =======  ==========
 
 Synthesis rows give the cell area, the others the core area. The routing row
@@ -31,7 +33,9 @@ of the front gives its setup and hold at global route and the detailed
 router's violations when the session ended. The top's sign-off rows give the
 worst output setup. The release rows come from ``make signoff`` on a clean
 clone, with the functional hold at FF. The top's repair row is a trial
-against the front's r09 views, read before its repair round.
+against the front's r09 views, read before its repair round. The top's
+global-route row of r11 gives the figures after the global-route repair and
+the detailed router's violations when it stopped.
 
 Records:
 
@@ -45,3 +49,4 @@ Records:
 - r08, the bank signed off (r08_bank_signoff.rst)
 - r09, the front routed and through sign-off, and the top against early views (r09_front_top_route.rst)
 - r10, the repair stage on the extracted layout, the front's scaled capacitance, the top's routing layers and the release run of ``227b268`` (r10_repair_stage.rst)
+- r11, the front's queue registers and its sign-off pass, and the top's routing at the banks' edges (r11_front_queue.rst)

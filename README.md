@@ -23,45 +23,49 @@ abstracts (run r02).
 | Setup at SS after placement, ideal clocks | WNS at least -50 ps | front +7.3, bank +23.7, top +1.0 ps | r07, r02 |
 | Setup at SS, bank routed and extracted | WNS at least 0 | +13.3 ps | r08 |
 | Hold at FF, bank routed and extracted, both modes | WNS at least 0 | +6.4 ps | r08 |
-| Setup at SS and hold at FF, front routed and extracted | WNS at least 0 | -60.3 ps (54 gate-enable endpoints), -1.8 ps (1 endpoint) | r10 |
-| Static drop, bank and front | at most 0.5% | bank 0.37%, front 0.26% | r08, r09 |
+| Setup at SS and hold at FF, front routed and extracted | WNS at least 0 | +36.0 ps, +3.5 ps (sign-off) | r11 |
+| Static drop, bank and front | at most 0.5% | bank 0.37%, front 0.20% | r08, r11 |
 | Static drop, top, from the bumps | at most 2.5% | 5.4% (r09 layout with the r10 straps) | r10 |
-| SLVT share per level | at most 35% | front 4.3%, bank 4.1%, top 4.5% (final; bank and top from the release run) | r10 |
+| SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.5% (final; bank and top from the release run of r10) | r11, r10 |
 | Start utilization | front 50%, bank 46% | front 50.0%, bank 45.5% (set by the SRAM row) | r02 |
 | Channels between partitions | at most 12 um | 10.26 um | r02 |
-| Placed cells | about 104,000 | 100,800 (front 39,064 and 4 x 13,365 bank routed, top 8,231 after its tree) | r09, r08 |
+| Placed cells | about 104,000 | 101,200 (front 39,476 and 4 x 13,365 bank routed, top 8,231 after its tree) | r11, r08, r09 |
 | Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass at every level, coverage in CI | r03, r08 |
-| Sign-off at every level, base and ECO revisions | SIGNOFF PASS | bank PASS; front OPEN on slack, slew (16 pins within 10 ps of the limit) and record; top OPEN on slack, slew, skew, crossings, constant outputs, drop and record (release run); ECOs not started | r10 |
+| Sign-off at every level, base and ECO revisions | SIGNOFF PASS | bank PASS; front PASS; top OPEN on slack, slew, skew, crossings, constant outputs, drop and record (release run of r10); ECOs not started | r08, r11, r10 |
 
-The figures come from the runs that the records name. Those of r10 come
-from the flow of commit `b781568` and of the commit after it, which keeps
-the repair stage's best round; the release run rebuilt commit `227b268`
-from a clean clone in 180 minutes and repeated the bank's and the front's
-figures of r08 and r09.
+The figures come from the runs that the records name. Those of r11 come
+from the flow of commit `1da7d92` and the commits after it; those of r10
+from the flow of commit `b781568` and the commit after it; the release run
+of r10 rebuilt commit `227b268` from a clean clone in 180 minutes.
 
-The design is not signed off. The bank passes its whole sign-off, also in
-the release run. The front now has a repair stage on its extracted layout
-and routed estimates that count the coupling of its packed wires, which took
-its setup miss from 140 ps to 60 ps; what is left is the enable of
-the queue's clock gates, which crosses the strip's height twice and needs
-its logic placed at the middle of the strip. The top's shift constraints,
-crossing entries, reserved record bits, bump-fed grid, test-port buffers and
-routing layers over the partitions are changed (r10) and checked on the r09
-layout or at global route, but the top has not been rebuilt against the
-front of r10 or run through sign-off again; its static drop stays over the
-limit, because the design draws about 369 mW against a 103 mW macro
-estimate. Flat timing of the whole design fails in both modes. The two ECOs
-are not started.
+The design is not signed off. The bank passes its whole sign-off (r08, and
+in the release run of r10), and the front passes its whole sign-off since
+two registers were added to its input queue after the RTL freeze (r11),
+which took the enables of the queue's clock gates off the head register's
+select tree and off the head's close bit at the far end of the strip. The
+top's shift constraints, crossing entries, reserved record bits, bump-fed
+grid, test-port buffers and routing layers over the partitions are changed
+(r10), but the top has not yet been routed clean against the partitions of
+r11: its detailed router leaves one or two M6 wire ends of the dump channel
+too close to a bank's blockage, and routing blockages around the partitions
+or abstracts trimmed to the partitions' own metal left more (r11). Its
+static drop stays over the limit, with about 8 mW counted for each counter
+macro where the requirements take 2.5 mW (see `signoff/pending`). Flat
+timing of the whole design fails in both modes in the release run of r10 and
+has not been run since. The two ECOs are not started.
 `signoff/pending` lists every known miss with its figure and cause.
 
 The RTL is frozen at commit `b9c6708`. A later change to `rtl/` must name the
 report, review finding or failing test that calls for it, and the
 specification records the outline of every level at the freeze, which the
-sign-off configurations hold as goals.
+sign-off configurations hold as goals. One change has been made since, to
+the front's input queue, called for by the front's setup in its sign-off
+report of r10 (specification, Outline at RTL freeze).
 
 The project's own scripts cover what the `signoff` command does not: the
 scan shift simulation through every chain (`make scan-flush-LEVEL`, passing
-on all 27 chains of the routed design in the release run of r10), flat timing
+on all 27 chains of the routed design in the release run of r10 and on the
+front's 8 chains in r11), flat timing
 across the hierarchy (`make flat-timing`, passing on the bank alone and
 failing on the front alone and on the whole design), the SLVT share (`make vt-share-LEVEL`), the
 four-state check of the top's control outputs after reset
