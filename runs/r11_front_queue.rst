@@ -54,11 +54,12 @@ extracted, before the repair stage       -4.3 ps     -7.9 ps
 extracted, repair round 1 (kept)         +20.2 ps    +3.5 ps
 =======================================  ==========  =========
 
-The detailed router ended with 0 violations (46 minutes at 8 threads, 17.8
-GB); the repair stage changed 68 cells and routed 136 nets again (13
-minutes), and no slew miss was left. At global route the enables now read
-+31.7 ps; the worst paths are the F0 payload into the queue entries and
-``head_domain``, within 10 ps of each other.
+The detailed router ended with 0 violations (the routing stage took 46
+minutes at 8 threads and 17.8 GB); the repair stage changed 68 cells and
+routed 136 nets again (13 minutes), and no slew miss was left. Timed again
+in a session of its own on the stage's global-route database, at SS alone,
+the enables read +31.7 ps; the worst paths there are the F0 payload into the
+queue entries and ``head_domain``, within 10 ps of each other.
 
 ``signoff run signoff/saa_front.toml --record`` gives SIGNOFF PASS, with
 setup +36.0 ps at SS and hold +3.5 ps at FF over 41,396 timed endpoints. The
@@ -122,3 +123,24 @@ the next tries are a router-side retry that takes the wires off the nets
 with violations and routes them again, as the repair stage does for a pin
 without access, and spreading the banks' ``dmp_*`` pins along their east
 edges.
+
+Other runs and findings
+-----------------------
+
+A release run (``make signoff`` on a clean clone of commit ``765a489``) was
+started at the beginning of this work and stopped during the bank's stages,
+once the front's RTL was to change; it gave no figures.
+
+The top's static drop counts 8.0 mW for each counter macro: the bank's
+sign-off power table gives each ``fakeregfile_128x64`` 5.51 mW from its
+Liberty (5.38 mW of clock-pin energy, 1.345 pJ for each edge of ``rclk`` and
+``wclk`` at 1 GHz, and 0.13 mW of leakage), and the command adds the locked
+``macro_mw`` of 2.5 mW to that, where the requirements take 2.5 mW in all.
+``signoff/pending`` says so in the top's drop row.
+
+The repair stage keeps round 0 by copying ``5_route.odb``, and the copy keeps
+that file's date, so ``make`` runs the bank's repair stage again (20 s) at
+every call even though its inputs are unchanged. This is not changed yet.
+
+The front's flat timing alone counts its 43 unread inputs as unannotated
+drivers and fails on them, as in r09.
