@@ -86,9 +86,86 @@ if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $build_dir/reports/5_route.drc.rpt -drc_report_iter_step 1 -or_seed 42 -verbose 1
 
+# Return the signal nets that the router's violation report names. A
+# violation that names no signal net, or a name that is not in the design,
+# stops the stage, since no retry could mend it.
+proc violation_nets {report} {
+  set names {}
+  set found 0
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    set signal {}
+    foreach token [regexp -all -inline {net:\S+} $line] {
+      set name [string range $token 4 end]
+      if {$name ni {VDD VSS}} {
+        lappend signal $name
+      }
+    }
+    if {$signal eq {}} {
+      close $channel
+      error "$::level: a violation names no signal net: [string trim $line]"
+    }
+    lappend names {*}$signal
+    incr found
+  }
+  close $channel
+  if {$found == 0} {
+    error "$::level: no violation can be read from $report"
+  }
+  # The database keeps a bus bit's name as the report writes it, with its
+  # brackets escaped.
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "$::level: the violation report names $name, which is not a net of the design"
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+# The top's router has ended at one or two M6 spacing violations of a dump
+# channel wire at a bank's edge, on a different net in each run (r11). Take
+# the wires off the nets that the violations name and route them again from
+# their guides, twice at most, then every signal net once. A level that
+# routes clean never enters this.
+# The router's own result is kept first, so that a retry that fails
+# loses nothing.
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  write_stage 5_route_unclean
+}
+for {set retry 1} {$violations > 0 && $retry <= 3} {incr retry} {
+  if {$retry < 3} {
+    set nets [violation_nets $build_dir/reports/5_route.drc.rpt]
+  } else {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  file copy -force $build_dir/reports/5_route.drc.rpt $build_dir/reports/5_route.drc_before_retry$retry.rpt
+  puts "5_route: retry $retry after $violations violations, [llength $nets] nets routed again"
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $build_dir/reports/5_route.drc.rpt -or_seed 42 -verbose 1
+  set violations [detailed_route_num_drvs]
+}
+
 # Stop on violations left by the router or a net left open, and keep the
 # database for a look.
-set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   write_stage 5_route_failed
   error "$level: detailed routing leaves $violations violations, listed in $build_dir/reports/5_route.drc.rpt"
