@@ -55,5 +55,5 @@ signoff:
 	  signoff run signoff/$$level.toml || status=1; \
 	done; \
 	echo "signoff: own scripts"; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status

@@ -1,12 +1,12 @@
-# Scan flush, flat timing and SLVT share
+# Scan flush, flat timing, SLVT share and the four-state check
 
 CHECKS := $(BUILD)/checks
 FLAT_TOP ?= saa
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
-.PHONY: checks flat-timing $(addprefix scan-flush-,$(LEVELS)) $(addprefix vt-share-,$(LEVELS))
-checks: $(addprefix scan-flush-,$(LEVELS)) $(addprefix vt-share-,$(LEVELS)) flat-timing
+.PHONY: checks flat-timing xcheck $(addprefix scan-flush-,$(LEVELS)) $(addprefix vt-share-,$(LEVELS))
+checks: $(addprefix scan-flush-,$(LEVELS)) $(addprefix vt-share-,$(LEVELS)) flat-timing xcheck
 
 # The checks read what the flow has left under build/ and depend on no flow
 # target, so that running one never starts a rebuild.
@@ -41,3 +41,7 @@ flat-timing:
 	done; \
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
 	echo "flat-timing: PASS"
+
+# Four-state simulation of the top's RTL: no control output unknown after reset
+xcheck:
+	XCHECK_WORK=$(CHECKS)/xcheck scripts/xcheck.sh
