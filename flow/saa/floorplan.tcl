@@ -48,6 +48,23 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
   $instance setPlacementStatus FIRM
 }
 
+# Keep M7 off a strip 0.1 um wide outside each partition's east and west
+# edges. A partition's abstract blocks M6 with one rectangle over its whole
+# outline, and the kit asks 72 nm from so wide a shape. A via from M6 to M7
+# on one of the two M7 tracks nearest a bank's east edge, 26 and 90 nm out,
+# puts its M6 end 1 nm inside or 63 nm from that blockage, and the detailed
+# router ended on such ends in every top run of r11 and r12. The top's M7
+# straps stand clear of these strips.
+set m7 [[$db getTech] findLayer M7]
+set edge_strip [dbu 0.100]
+foreach partition [concat [list $front] $banks] {
+  set box [$partition getBBox]
+  odb::dbObstruction_create [ord::get_db_block] $m7 [expr {[$box xMin] - $edge_strip}] [$box yMin] \
+    [$box xMin] [$box yMax]
+  odb::dbObstruction_create [ord::get_db_block] $m7 [$box xMax] [$box yMin] \
+    [expr {[$box xMax] + $edge_strip}] [$box yMax]
+}
+
 # Stand the window SRAMs on the east edge at the height of the window channel,
 # pins facing west, one above the other. Their south edges sit on multiples of
 # 2.16 um so that the SRAM pins meet the M4 tracks.
