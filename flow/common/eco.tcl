@@ -146,7 +146,26 @@ proc route_in_detail {round} {
 # Extract and judge the routed layout
 annotate_extracted $build_dir/5_route.odb $build_dir/5_eco_round0.spef
 lassign [report_round "routed layout as extracted"] setup hold slews
-set best [list 0 $build_dir/5_route.odb $setup $hold]
+set best [list 0 $build_dir/5_route.odb $setup $hold $slews]
+
+# Return 1 if a round's figures are better than the best so far: first the
+# worse miss of setup and hold (0 when both are met), then fewer slew
+# violations, then the better worse slack. Judging by setup first kept the
+# front's routed layout in the release run of r12 (setup +3.2 ps, hold -7.9
+# ps, three slew misses) over its repair round (setup +3.2 ps, a fraction
+# lower, hold +5.0 ps, no slew miss).
+proc better_round {setup hold slews best} {
+  lassign $best - - best_setup best_hold best_slews
+  set miss [expr {min($setup, $hold, 0.0)}]
+  set best_miss [expr {min($best_setup, $best_hold, 0.0)}]
+  if {$miss != $best_miss} {
+    return [expr {$miss > $best_miss}]
+  }
+  if {$slews != $best_slews} {
+    return [expr {$slews < $best_slews}]
+  }
+  return [expr {min($setup, $hold) > min($best_setup, $best_hold)}]
+}
 
 # Repair in rounds: slew, setup and hold on the extracted layout, then place
 # the new and resized cells with every other cell locked, and route again
@@ -226,8 +245,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   write_stage 5_eco_round$round
   annotate_extracted $build_dir/5_eco_round$round.odb $build_dir/5_eco_round$round.spef
   lassign [report_round "round $round, routed layout as extracted"] setup hold slews
-  if {$setup > [lindex $best 2] || ($setup == [lindex $best 2] && $hold > [lindex $best 3])} {
-    set best [list $round $build_dir/5_eco_round$round.odb $setup $hold]
+  if {[better_round $setup $hold $slews $best]} {
+    set best [list $round $build_dir/5_eco_round$round.odb $setup $hold $slews]
   }
 }
 
@@ -236,4 +255,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # r10 read -106.4 ps after -60.3 ps.
 lassign $best round odb setup hold
 file copy -force $odb $build_dir/5_eco.odb
+# The copy keeps its source's date, which made make run this stage again at
+# every call when round 0 was kept.
+file mtime $build_dir/5_eco.odb [clock seconds]
 puts [format "5_eco: kept round %d, setup wns %.1f ps, hold wns %.1f ps, in %s" $round $setup $hold $build_dir/5_eco.odb]
