@@ -48,19 +48,19 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
   $instance setPlacementStatus FIRM
 }
 
-# Keep M7 off a strip from 0.25 um inside to 0.1 um outside each
-# partition's east and west edges. A partition's abstract blocks M6 with one
-# rectangle over its whole outline, and the kit asks 72 nm from so wide a
-# shape. A via from M6 to M7 on one of the two M7 tracks nearest a bank's
-# east edge, 26 and 90 nm out, puts its M6 end 1 nm inside or 63 nm from
-# that blockage, and the detailed router ended on such ends in every top run
-# of r11 and r12. With the tracks outside taken out, it ended instead on
-# vias to the M7 tracks 130 and 194 nm inside the front's east edge, whose
-# M6 pieces lie on the front's blockage (r12). The strips take four M7
-# tracks inside and one outside each such edge. The top's M7 straps stand
-# clear of them.
+# Keep M7 off a strip from 1.0 um inside to 0.1 um outside each partition's
+# east and west edges. A partition's abstract blocks M6 with one rectangle
+# over its whole outline, and the kit asks 72 nm from so wide a shape. A via
+# from M6 to M7 on one of the two M7 tracks nearest a bank's east edge, 26
+# and 90 nm out, puts its M6 end 1 nm inside or 63 nm from that blockage,
+# and the detailed router ended on such ends in every top run of r11 and
+# r12. With those tracks taken out, and then four tracks inside as well, it
+# moved the via that lands a net at the front's east edge to the nearest
+# free M7 track inside the front, each time onto the front's M6 blockage
+# (r12). Over a partition M7 serves the top only for wires that pass over
+# it. The top's M7 straps stand clear of these strips.
 set m7 [[$db getTech] findLayer M7]
-set strip_inside [dbu 0.250]
+set strip_inside [dbu 1.000]
 set strip_outside [dbu 0.100]
 foreach partition [concat [list $front] $banks] {
   set box [$partition getBBox]
