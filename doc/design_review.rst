@@ -54,10 +54,10 @@ flow run, and its state says whether that run has been made and passed.
      - A 4 um top-level west strip holds those buffers, and a 10 um north
        strip the clock, scan and register entry.
      - top floorplan in r02; the top's global route ends with no overflow
-       (r09, r10); its electrical check finds four port buffers of the
+       (r09, r10, r12); its electrical check found four port buffers of the
        banks' scan outputs over the slew limit and ``scan_en`` without a
-       port buffer (r09), both changed in r10 and not yet run through
-       sign-off; open
+       port buffer (r09); on the routed top of r12 no pin is over the slew
+       or capacitance limits in either mode at any corner; passed
    * - R5
      - Single-point bumps cannot meet the top's drop share, since the macros
        draw 103 mW.
@@ -68,8 +68,8 @@ flow run, and its state says whether that run has been made and passed.
      - static drop with the bumps of the integration notes as sources: bank
        0.33% and 0.37% (r08), front 0.26% and 0.19% (r09), both within
        0.5%; top 5.4% and 4.8% on the r09 layout with its new straps (r10),
-       over its 2.5%, with 8.0 mW counted for each counter macro where the
-       requirements take 2.5 mW (r11); open
+       over its 2.5%; on the routed top of r12, 1.34% on VDD and 1.45% on
+       VSS; passed
    * - R6
      - The partitions had no port budgets, so their own sign-off could not
        constrain ``upd_inc`` and the other ports.
@@ -80,9 +80,11 @@ flow run, and its state says whether that run has been made and passed.
      - early check of each partition's constraints in CI; the bank's own
        sign-off against its budgets passes (r08, and in the release run of
        r10); the front's own sign-off against its budgets passes (r11);
-       flat timing of the whole design fails in both modes (release run of
-       r10: setup -232.9 ps at SS from the scan inputs into the banks);
-       open
+       flat timing of the whole design fails: setup -40.4 ps at SS from the
+       top's core reset synchronizer into the front's tables, which the
+       top's sign-off reads at +11.9 ps through the front's timing view,
+       and hold -25.3 ps at FF on inputs timed against the top's reference
+       register (r12); open
    * - R7
      - A sideband word read at F3 applies to flits captured before it but
        still queued, so a domain switched off loses toggles it made while on.
@@ -159,10 +161,10 @@ flow run, and its state says whether that run has been made and passed.
      - Shift mode holds ``scan_mode`` at 1 and leaves ``scan_en`` free.
      - early check of mode shift in CI; shift-mode hold at FF: bank +6.4 ps
        (r08, and in the release run of r10), front +3.5 ps (r11), top
-       -283.7 ps across its two clocks in the release run, which
-       the corrected shift constraints meet on the r09 layout but for one
-       path at -3.4 ps (r10); the scan shift simulation passes on all 27
-       chains of the routed design (release run of r10); open
+       +0.8 ps on its routed layout (r12); the scan shift simulation passes
+       on all 27 chains of the routed design (r12); flat timing of the
+       whole design in shift mode reads hold -25.3 ps at FF on the top's
+       inputs (r12); open
    * - S1
      - After an idle period the sender holds eight credits and the credit
        round trip is about four cycles, so withholding one credit makes no

@@ -26,6 +26,10 @@ r10     saa_front   repair      -60.3      -1,539    -1.8      0         0      
 r10     saa         repair      -1.7       -1.7      -14.0     0         0        76,111
 r11     saa_front   sign-off    +36.0      0         +3.5      0         0        11,212
 r11     saa         global rt.  +23.1      --        +11.2     0         2        76,111
+r12     saa_bank    release     +13.9      0         +5.6      0         0        10,868
+r12     saa_front   release     +22.6      0         -7.9      0         0        11,212
+r12     saa         repair      +11.9      0         +4.0      0         0        76,110
+r12     saa         sign-off    +11.9      0         +0.8      0         0        76,110
 ======  ==========  ==========  =========  ========  ========  ========  =======  ==========
 
 Synthesis rows give the cell area, the others the core area. The routing row
@@ -35,7 +39,9 @@ worst output setup. The release rows come from ``make signoff`` on a clean
 clone, with the functional hold at FF. The top's repair row is a trial
 against the front's r09 views, read before its repair round. The top's
 global-route row of r11 gives the figures after the global-route repair and
-the detailed router's violations when it stopped.
+the detailed router's violations when it stopped. The top's repair row of
+r12 gives its kept round, extracted, with the detailed router's violations
+after it.
 
 Records:
 
@@ -50,3 +56,4 @@ Records:
 - r09, the front routed and through sign-off, and the top against early views (r09_front_top_route.rst)
 - r10, the repair stage on the extracted layout, the front's scaled capacitance, the top's routing layers and the release run of ``227b268`` (r10_repair_stage.rst)
 - r11, the front's queue registers and its sign-off pass, and the top's routing at the banks' edges (r11_front_queue.rst)
+- r12, the top's routing at the partitions' edges, the top routed and through sign-off, the repair stage's choice of round and the release run of ``170a0bb`` (r12_top_route.rst)

@@ -24,35 +24,38 @@ abstracts (run r02).
 | Setup at SS, bank routed and extracted | WNS at least 0 | +13.3 ps | r08 |
 | Hold at FF, bank routed and extracted, both modes | WNS at least 0 | +6.4 ps | r08 |
 | Setup at SS and hold at FF, front routed and extracted | WNS at least 0 | +36.0 ps, +3.5 ps (sign-off) | r11 |
+| Setup at SS and hold at FF, top routed and extracted | WNS at least 0 | +11.9 ps, +0.8 ps (sign-off, partitions by their timing views); flat timing of the whole design -40.4 ps, -25.3 ps | r12 |
 | Static drop, bank and front | at most 0.5% | bank 0.37%, front 0.20% | r08, r11 |
-| Static drop, top, from the bumps | at most 2.5% | 5.4% (r09 layout with the r10 straps) | r10 |
-| SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.5% (final; bank and top from the release run of r10) | r11, r10 |
+| Static drop, top, from the bumps | at most 2.5% | 1.34% VDD, 1.45% VSS | r12 |
+| SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.4% (final) | r12 |
 | Start utilization | front 50%, bank 46% | front 50.0%, bank 45.5% (set by the SRAM row) | r02 |
 | Channels between partitions | at most 12 um | 10.26 um | r02 |
-| Placed cells | about 104,000 | 101,200 (front 39,476 and 4 x 13,365 bank routed, top 8,231 after its tree) | r11, r08, r09 |
+| Placed cells | about 104,000 | 101,299 routed (front 39,476, 4 x 13,365 bank, top 8,363) | r12 |
 | Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass at every level, coverage in CI | r03, r08 |
-| Sign-off at every level, base and ECO revisions | SIGNOFF PASS | bank PASS; front PASS; top OPEN on slack, slew, skew, crossings, constant outputs, drop and record (release run of r10); ECOs not started | r08, r11, r10 |
+| Sign-off at every level, base and ECO revisions | SIGNOFF PASS | bank PASS; front PASS (FAIL in the release run of r12); top FAIL on its check of levels only, record open; ECOs not started | r08, r11, r12 |
 
-The figures come from the runs that the records name. Those of r11 come
-from the flow of commit `1da7d92` and the commits after it; those of r10
-from the flow of commit `b781568` and the commit after it; the release run
-of r10 rebuilt commit `227b268` from a clean clone in 180 minutes.
+The figures come from the runs that the records name. Those of r12 come
+from the flow of commit `cda6420` and the commits before it, on the bank's
+and the front's dev builds; those of r11 from the flow of commit `1da7d92`;
+the release run of r12 rebuilt commit `170a0bb` (moved on to `76686bb`
+before the top's stages) from a clean clone in 178 minutes.
 
 The design is not signed off. The bank passes its whole sign-off (r08, and
-in the release run of r10), and the front passes its whole sign-off since
-two registers were added to its input queue after the RTL freeze (r11),
-which took the enables of the queue's clock gates off the head register's
-select tree and off the head's close bit at the far end of the strip. The
-top's shift constraints, crossing entries, reserved record bits, bump-fed
-grid, test-port buffers and routing layers over the partitions are changed
-(r10), but the top has not yet been routed clean against the partitions of
-r11: its detailed router leaves one or two M6 wire ends of the dump channel
-too close to a bank's blockage, and routing blockages around the partitions
-or abstracts trimmed to the partitions' own metal left more (r11). Its
-static drop stays over the limit, with about 8 mW counted for each counter
-macro where the requirements take 2.5 mW (see `signoff/pending`). Flat
-timing of the whole design fails in both modes in the release run of r10 and
-has not been run since. The two ECOs are not started.
+in the release runs of r10 and r12). The front passes its whole sign-off
+(r11), since two registers were added to its input queue after the RTL
+freeze; in the release run of r12 its rebuilt layout failed on hold (-7.9 ps
+at FF) and slew, because the repair stage kept its unrepaired round, which
+the stage's choice of round now rules out (r12) and no release run has
+confirmed yet. The top routes clean since the top's floorplan keeps M7 off
+strips along the partitions' east and west edges, where the detailed router
+had left vias whose M6 pieces met the partitions' blockage (r11, r12); it
+has a GDS, and its full sign-off run passes every check but its check of
+levels, which finds no run of the bank's own on the bank's GDS of the dev
+build (setup +11.9 ps at SS, hold +0.8 ps at FF, port skew 45.5 ps, static
+drop 1.45%, no DRC or slew miss; r12). Flat timing of the whole design fails: setup -40.4 ps at SS from the
+top's core reset synchronizer into the front's tables, and hold -25.3 ps at
+FF on inputs timed against the top's reference register (r12). The two
+ECOs are not started.
 `signoff/pending` lists every known miss with its figure and cause.
 
 The RTL is frozen at commit `b9c6708`. A later change to `rtl/` must name the
@@ -64,12 +67,11 @@ report of r10 (specification, Outline at RTL freeze).
 
 The project's own scripts cover what the `signoff` command does not: the
 scan shift simulation through every chain (`make scan-flush-LEVEL`, passing
-on all 27 chains of the routed design in the release run of r10 and on the
-front's 8 chains in r11), flat timing
-across the hierarchy (`make flat-timing`, passing on the bank alone and
-failing on the front alone and on the whole design), the SLVT share (`make vt-share-LEVEL`), the
-four-state check of the top's control outputs after reset
-(`scripts/xcheck.sh`) and the floorplan and scan check
+on all 27 chains of the routed design in r12), flat timing across the
+hierarchy (`make flat-timing`, passing on the bank alone and failing on the
+front alone and on the whole design), the SLVT share (`make
+vt-share-LEVEL`), the four-state check of the top's control outputs after
+reset (`make xcheck`, passing in r12) and the floorplan and scan check
 (`make check-floorplan-LEVEL`).
 
 ## Using the repository
