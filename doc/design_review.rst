@@ -68,8 +68,9 @@ flow run, and its state says whether that run has been made and passed.
      - static drop with the bumps of the integration notes as sources: bank
        0.33% and 0.37% (r08), front 0.26% and 0.19% (r09), both within
        0.5%; top 5.4% and 4.8% on the r09 layout with its new straps (r10),
-       over its 2.5%; on the routed top of r12, 1.34% on VDD and 1.45% on
-       VSS; passed
+       over its 2.5%; on the routed top of r12, 5.38% on VDD and 4.81% on
+       VSS, with 8.0 mW counted for each counter macro where the
+       requirements take 2.5 mW (r11, r12); open
    * - R6
      - The partitions had no port budgets, so their own sign-off could not
        constrain ``upd_inc`` and the other ports.

@@ -144,25 +144,32 @@ picture is ``r12/saa_routed.png``.
 Sign-off of the routed top
 --------------------------
 
-``signoff run signoff/saa.toml`` on the routed top (both modes, SS, TT and
-FF, 27 minutes) gave SIGNOFF FAIL, with every check passing but two, and
-the rows of ``signoff/pending`` that no miss stands under any more::
+The first ``signoff run signoff/saa.toml`` on the routed top (both modes,
+SS, TT and FF, 27 minutes) was made from the separate work tree, where the
+command found no locked limits to compare (``lock``: N/A). It reported
+``nothing fails under the pending row saa:...: remove the row`` for the
+drop, slack, clocks and electrical rows, failed ``levels`` on the bank
+(``no run of its own has judged this GDS``: the bank's finishing stage of
+the dev build had written its GDS again after the bank's last sign-off
+run), and read the static drop at 1.45% on 36.3 mW, without the locked
+power of the macros. The record of commit ``ac1a3ff`` took that drop as
+met and removed the drop row; that was wrong, and is corrected here.
 
-    FAIL  ir           2 of 3 items passed, 782 s
-    FAIL  slack        45 of 46 items passed, 63 s
-    FAIL  clocks       16 of 17 items passed, 140 s
-    FAIL  electrical   13 of 14 items passed, 60 s
-    FAIL  levels       1 of 2 items passed, 0 s
-    OPEN  record       0 of 1 items passed, 0 s
-    SIGNOFF FAIL saa (not signed off): 23 passed; failed: ir, slack, clocks,
-        electrical, levels; open: record
+The bank's sign-off was then run again on its GDS: SIGNOFF PASS, setup
++13.3 ps at SS and hold +6.4 ps at FF (7 minutes). The top's run from the
+project's own folder, with ``--record`` (26 minutes), compares the lock and
+gives::
 
-The failed item of ``ir``, ``slack``, ``clocks`` and ``electrical`` is in
-each case ``nothing fails under the pending row saa:...: remove the row``;
-those four rows are removed. ``levels`` fails on the bank: ``no run of its
-own has judged this GDS``. The bank's finishing stage of the dev build
-wrote its GDS again (at 22:16 on the day before) after the bank's last
-sign-off run (19:18), so that run is repeated. The figures:
+    FAIL  ir           0 of 2 items passed, 748 s
+    SIGNOFF FAIL saa (not signed off): 28 passed; failed: ir; not
+        applicable: frozen, antenna, rebuilt, faults, record
+
+    drop/VDD | 5.3754 % (at most 2.5), 37.6 mV at u_bank3 (128.139, 37.14)
+    drop/VSS | 4.8063 % (at most 2.5), 33.6 mV at u_bank0 (128.139, 282.996)
+
+with 369.1 mW counted for the design, 364.6 mW of it in macros. The drop
+row of ``signoff/pending`` is back, with these figures and the cause given
+in r11. Every other check passes:
 
 - setup +11.9 ps at SS in mode ``func``, from ``u_core_reset_sync.stage2``
   to ``u_front/core_rst_n``; output setup +37.6 ps (``scan_out[5]``); hold
@@ -172,12 +179,10 @@ sign-off run (19:18), so that run is repeated. The figures:
   at most 50 ps), 39.0 ps at TT and 33.1 ps at FF; clock slew 43.6 ps;
 - electrical: no pin over the slew or capacitance limits (worst slew 259 ps
   on ``_9512_/B`` at SS);
-- static drop 1.34% on VDD and 1.45% on VSS from the bumps, against 2.5%;
-  the run counts 36.3 mW for the top, 31.8 mW of it in macros. The r10
-  reading of 5.4% on the r09 layout and the cause named for it then (8.0 mW
-  counted for each counter macro) are not matched by this run, whose power
-  table differs; the difference has not been traced;
-- DRC: 258 rules, 0 violations; LVS passes; the router's 0 violations.
+- DRC: 258 rules, 0 violations; LVS passes; the router's 0 violations;
+- levels: both partitions' own runs judged their GDS and pass.
+
+``runs/signoff.csv`` now holds the top's row from that run.
 
 The top's worst setup path in its own sign-off, from its core reset
 synchronizer to the front's ``core_rst_n``, is the start of the worst path

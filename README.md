@@ -26,13 +26,13 @@ abstracts (run r02).
 | Setup at SS and hold at FF, front routed and extracted | WNS at least 0 | +36.0 ps, +3.5 ps (sign-off) | r11 |
 | Setup at SS and hold at FF, top routed and extracted | WNS at least 0 | +11.9 ps, +0.8 ps (sign-off, partitions by their timing views); flat timing of the whole design -40.4 ps, -25.3 ps | r12 |
 | Static drop, bank and front | at most 0.5% | bank 0.37%, front 0.20% | r08, r11 |
-| Static drop, top, from the bumps | at most 2.5% | 1.34% VDD, 1.45% VSS | r12 |
+| Static drop, top, from the bumps | at most 2.5% | 5.38% VDD, 4.81% VSS, with 8.0 mW counted for each counter macro (see `signoff/pending`) | r12 |
 | SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.4% (final) | r12 |
 | Start utilization | front 50%, bank 46% | front 50.0%, bank 45.5% (set by the SRAM row) | r02 |
 | Channels between partitions | at most 12 um | 10.26 um | r02 |
 | Placed cells | about 104,000 | 101,299 routed (front 39,476, 4 x 13,365 bank, top 8,363) | r12 |
 | Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass at every level, coverage in CI | r03, r08 |
-| Sign-off at every level, base and ECO revisions | SIGNOFF PASS | bank PASS; front PASS (FAIL in the release run of r12); top FAIL on its check of levels only, record open; ECOs not started | r08, r11, r12 |
+| Sign-off at every level, base and ECO revisions | SIGNOFF PASS | bank PASS; front PASS (FAIL in the release run of r12); top FAIL on its static drop alone, which is a pending row; ECOs not started | r08, r11, r12 |
 
 The figures come from the runs that the records name. Those of r12 come
 from the flow of commit `cda6420` and the commits before it, on the bank's
@@ -49,10 +49,11 @@ the stage's choice of round now rules out (r12) and no release run has
 confirmed yet. The top routes clean since the top's floorplan keeps M7 off
 strips along the partitions' east and west edges, where the detailed router
 had left vias whose M6 pieces met the partitions' blockage (r11, r12); it
-has a GDS, and its full sign-off run passes every check but its check of
-levels, which finds no run of the bank's own on the bank's GDS of the dev
-build (setup +11.9 ps at SS, hold +0.8 ps at FF, port skew 45.5 ps, static
-drop 1.45%, no DRC or slew miss; r12). Flat timing of the whole design fails: setup -40.4 ps at SS from the
+has a GDS, and its full sign-off run passes every check but the static
+drop (setup +11.9 ps at SS, hold +0.8 ps at FF, port skew 45.5 ps, no DRC,
+slew or capacitance miss; r12). Its drop reads 5.38%, with about 8 mW
+counted for each counter macro where the requirements take 2.5 mW (see
+`signoff/pending`). Flat timing of the whole design fails: setup -40.4 ps at SS from the
 top's core reset synchronizer into the front's tables, and hold -25.3 ps at
 FF on inputs timed against the top's reference register (r12). The two
 ECOs are not started.
