@@ -182,7 +182,13 @@ in r11. Every other check passes:
 - DRC: 258 rules, 0 violations; LVS passes; the router's 0 violations;
 - levels: both partitions' own runs judged their GDS and pass.
 
-``runs/signoff.csv`` now holds the top's row from that run.
+``runs/signoff.csv`` now holds the top's row from that run. A second run
+with ``--record`` and the drop row back (20 minutes) gives the same figures
+and::
+
+    OPEN  ir           0 of 2 items passed, 593 s
+    SIGNOFF OPEN saa (not signed off): 28 passed; open: ir; not applicable:
+        frozen, antenna, rebuilt, faults, record
 
 The top's worst setup path in its own sign-off, from its core reset
 synchronizer to the front's ``core_rst_n``, is the start of the worst path

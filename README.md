@@ -32,7 +32,7 @@ abstracts (run r02).
 | Channels between partitions | at most 12 um | 10.26 um | r02 |
 | Placed cells | about 104,000 | 101,299 routed (front 39,476, 4 x 13,365 bank, top 8,363) | r12 |
 | Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass at every level, coverage in CI | r03, r08 |
-| Sign-off at every level, base and ECO revisions | SIGNOFF PASS | bank PASS; front PASS (FAIL in the release run of r12); top FAIL on its static drop alone, which is a pending row; ECOs not started | r08, r11, r12 |
+| Sign-off at every level, base and ECO revisions | SIGNOFF PASS | bank PASS; front PASS (FAIL in the release run of r12); top OPEN on its static drop alone, a pending row; ECOs not started | r08, r11, r12 |
 
 The figures come from the runs that the records name. Those of r12 come
 from the flow of commit `cda6420` and the commits before it, on the bank's
@@ -49,8 +49,8 @@ the stage's choice of round now rules out (r12) and no release run has
 confirmed yet. The top routes clean since the top's floorplan keeps M7 off
 strips along the partitions' east and west edges, where the detailed router
 had left vias whose M6 pieces met the partitions' blockage (r11, r12); it
-has a GDS, and its full sign-off run passes every check but the static
-drop (setup +11.9 ps at SS, hold +0.8 ps at FF, port skew 45.5 ps, no DRC,
+has a GDS, and its full sign-off run gives SIGNOFF OPEN: every check passes
+but the static drop (setup +11.9 ps at SS, hold +0.8 ps at FF, port skew 45.5 ps, no DRC,
 slew or capacitance miss; r12). Its drop reads 5.38%, with about 8 mW
 counted for each counter macro where the requirements take 2.5 mW (see
 `signoff/pending`). Flat timing of the whole design fails: setup -40.4 ps at SS from the
