@@ -88,3 +88,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_window_latency_cycles"
 max = 14
+
+# outline at RTL freeze: the partitions at their start utilizations, 10.26 um channels and the edge strips
+[[goal]]
+figure = "die_area_um2"
+max = 76361.3

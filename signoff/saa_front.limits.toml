@@ -20,3 +20,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at RTL freeze: the frozen netlist's cells at 50% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11593.3
