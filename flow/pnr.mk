@@ -166,3 +166,18 @@ $(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/com
 	$(call openroad_stage,$(1),abstract_$$*,VIEW=$$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),abstract)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+# Picture of the routed top with its partitions' cells and SRAMs merged in.
+# It reads what the flow has left and depends on no flow target, so that it
+# never starts a rebuild.
+PICTURE_LEFS = $(subst $(eval) ,$(comma),$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeregfile_128x64.lef fakeregfile_64x64.lef) $(abspath $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)))
+comma := ,
+
+.PHONY: picture
+picture:
+	klayout -zz -r scripts/layout_picture.py -rd top_def=$(BUILD)/saa/6_final.def \
+	  -rd partition_defs=$(subst $(eval) ,$(comma),$(foreach level,$(PARTITIONS),$(level)=$(BUILD)/$(level)/6_final.def)) \
+	  -rd lefs=$(PICTURE_LEFS) -rd macros=fakeregfile_128x64,fakeregfile_64x64 \
+	  -rd partitions=$(subst $(eval) ,$(comma),$(PARTITIONS)) -rd height=900 -rd image=$(BUILD)/saa/6_final_merged.png

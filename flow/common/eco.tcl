@@ -148,6 +148,12 @@ annotate_extracted $build_dir/5_route.odb $build_dir/5_eco_round0.spef
 lassign [report_round "routed layout as extracted"] setup hold slews
 set best [list 0 $build_dir/5_route.odb $setup $hold $slews]
 
+# Leave hold slack for the cells of a later ECO, and for flat timing, which
+# read hold inside a block 4 to 6 ps worse than the block alone. A round
+# counts hold below this margin as a miss.
+set eco_hold_margin [expr {[info exists repair_hold_margin] ? $repair_hold_margin : 5.0}]
+puts [format "5_eco: hold margin %.1f ps" $eco_hold_margin]
+
 # Return 1 if a round's figures are better than the best so far: first the
 # worse miss of setup and hold (0 when both are met), then fewer slew
 # violations, then the better worse slack. Judging by setup first kept the
@@ -156,8 +162,9 @@ set best [list 0 $build_dir/5_route.odb $setup $hold $slews]
 # lower, hold +5.0 ps, no slew miss).
 proc better_round {setup hold slews best} {
   lassign $best - - best_setup best_hold best_slews
-  set miss [expr {min($setup, $hold, 0.0)}]
-  set best_miss [expr {min($best_setup, $best_hold, 0.0)}]
+  set margin $::eco_hold_margin
+  set miss [expr {min($setup, $hold - $margin, 0.0)}]
+  set best_miss [expr {min($best_setup, $best_hold - $margin, 0.0)}]
   if {$miss != $best_miss} {
     return [expr {$miss > $best_miss}]
   }
@@ -177,7 +184,7 @@ proc better_round {setup hold slews best} {
 # removing one undoes the slew repair just made, which it does not check.
 set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 2}]
 for {set round 1} {$round <= $rounds} {incr round} {
-  if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+  if {$setup >= 0 && $hold >= $eco_hold_margin && $slews == 0} {
     break
   }
   set before [snapshot]
@@ -185,7 +192,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   repair_design {*}[repair_design_options]
   repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  repair_timing -hold -hold_margin [expr {max($hold_margin, $eco_hold_margin) + 2}] -max_buffer_percent 10
   report_round "round $round, repaired with estimates on the changed nets"
 
   # Move only what the repair added or resized.
