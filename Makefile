@@ -11,6 +11,7 @@ all: place
 include flow/synth.mk
 include flow/pnr.mk
 include flow/checks.mk
+include flow/power.mk
 
 # Continuous integration: function checks of every level, the front through
 # placement with its floorplan check, and the early constraint check of every

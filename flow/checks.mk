@@ -1,4 +1,4 @@
-# Scan flush, flat timing, SLVT share and the four-state check
+# Scan flush, flat timing, SLVT share, the four-state check and the static drop
 
 CHECKS := $(BUILD)/checks
 FLAT_TOP ?= saa
@@ -6,7 +6,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
 .PHONY: checks flat-timing xcheck $(addprefix scan-flush-,$(LEVELS)) $(addprefix vt-share-,$(LEVELS))
-checks: $(addprefix scan-flush-,$(LEVELS)) $(addprefix vt-share-,$(LEVELS)) flat-timing xcheck
+checks: $(addprefix scan-flush-,$(LEVELS)) $(addprefix vt-share-,$(LEVELS)) flat-timing xcheck ir-drop
 
 # The checks read what the flow has left under build/ and depend on no flow
 # target, so that running one never starts a rebuild.
