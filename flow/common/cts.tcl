@@ -106,12 +106,13 @@ repair_design {*}[repair_design_options]
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 
-# legalize
+# Legalize, and leave every cell in its row's orientation. optimize_mirroring
+# ranks its candidates in pointer order, so two runs mirrored different cells,
+# and the next detailed_placement turns the cells back in any case.
 if {[catch {detailed_placement} message]} {
   write_stage 4_1_cts_failed
   error $message
 }
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -50,12 +50,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
-# legalize
+# Legalize, and leave every cell in its row's orientation, because
+# optimize_mirroring breaks its ties in pointer order and does not repeat.
 if {[catch {detailed_placement} message]} {
   write_stage 3_place_failed
   error $message
 }
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

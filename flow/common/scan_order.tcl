@@ -159,7 +159,7 @@ proc saa_scan_restitch {report} {
 
   # group the scan flops by clock and take SI off every one
   set flops [dict create]
-  set freed {}
+  set freed [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
@@ -173,13 +173,15 @@ proc saa_scan_restitch {report} {
     set old [$scan_input getNet]
     $scan_input disconnect
     if {$old ne "NULL"} {
-      lappend freed $old
+      dict set freed $old 1
     }
   }
-  # Remove repair buffers that served only a hop, but keep the chain heads
+  # Remove repair buffers that served only a hop, but keep the chain heads.
+  # The nets are taken in instance order, because sorted handles follow the
+  # addresses, which change from run to run.
   set removed 0
   set head_nets [dict values $heads]
-  foreach net [lsort -unique $freed] {
+  foreach net [dict keys $freed] {
     if {$net in $head_nets} {
       continue
     }

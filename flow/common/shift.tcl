@@ -44,12 +44,12 @@ foreach port [all_outputs] {
 set_false_path -hold -to $functional_endpoints
 repair_timing -hold -hold_margin [expr {$hold_margin + 5}] -max_buffer_percent 30
 
-# legalize
+# Legalize, and leave every cell in its row's orientation. optimize_mirroring
+# does not repeat from run to run, and routing legalizes the cells again.
 if {[catch {detailed_placement} message]} {
   write_stage 4_cts_failed
   error $message
 }
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
