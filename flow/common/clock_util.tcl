@@ -170,7 +170,7 @@ proc clock_chain {from_net to_iterm master count from_xy to_xy prefix} {
 # a tree buffer within reach that is early enough, through as many chain
 # buffers as the rest of the delay needs. The chain, and if need be the tap,
 # is then corrected by measure.
-proc hang_macro_clock_pins {detached clock driver_master chain_master lead} {
+proc hang_macro_clock_pins {detached clock driver_master chain_master lead {prefix clkbuf_macro}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set mean [sta::time_sta_ui [mean_register_arrival $clock]]
@@ -197,8 +197,8 @@ proc hang_macro_clock_pins {detached clock driver_master chain_master lead} {
   set index 0
   dict for {name iterms} $macros {
     lassign [box_center [[lindex $iterms 0] getBBox]] pin_x pin_y
-    set driver [odb::dbInst_create $block [$db findMaster $driver_master] "clkbuf_macro_$index"]
-    set net [odb::dbNet_create $block "clknet_macro_$index"]
+    set driver [odb::dbInst_create $block [$db findMaster $driver_master] "${prefix}_$index"]
+    set net [odb::dbNet_create $block "[string map {clkbuf clknet} $prefix]_$index"]
     $net setSigType CLOCK
     [$driver findITerm Y] connect $net
     foreach iterm $iterms {
@@ -255,7 +255,7 @@ proc hang_macro_clock_pins {detached clock driver_master chain_master lead} {
       set tap [lindex [dict get $hang ranked] [dict get $hang rank] 0]
       set chain [clock_chain [[$tap findITerm Y] getNet] $input [$db findMaster $chain_master] \
         [dict get $hang count] [box_center [$tap getBBox]] [box_center [$driver getBBox]] \
-        "clkbuf_macro_[dict get $hang index]_chain$pass"]
+        "${prefix}_[dict get $hang index]_chain$pass"]
       dict set hang chain $chain
       lappend updated $hang
     }

@@ -57,9 +57,32 @@ set clock_macro_driver BUFx16f_ASAP7_75t_L
 set clock_chain_buffer BUFx4_ASAP7_75t_L
 set clock_macro_lead 30
 
-# take the partition pins off and build the trunk
+# The core reset synchronizer's last stage drives the resets of the front's
+# and the banks' registers across the die, through a dozen buffers, and was
+# clocked 42 ps after the mean, which cost flat timing 40 ps of setup into the
+# front's tables (r12). It is taken off the tree and hung on an earlier tap,
+# a lead before the mean register arrival. Its first stage stays on the tree,
+# and the partitions' hold on the reset rests on the wire across the die.
+set clock_early_registers {u_core_reset_sync.stage2*}
+set clock_early_lead 60
+set clock_early_driver BUFx4_ASAP7_75t_L
+
+# take the partition pins and the early registers off, and build the trunk
 proc clock_before_tree {} {
   buffer_test_ports
+  set ::early_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $::clock_early_registers {
+      if {[string match $pattern [$inst getName]]} {
+        set iterm [$inst findITerm CLK]
+        lappend ::early_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
+      }
+    }
+  }
+  if {[llength $::early_pins] != [llength $::clock_early_registers]} {
+    error "clock: found [llength $::early_pins] registers for $::clock_early_registers"
+  }
   set ::partition_pins [detach_partition_clock_pins $::clock_partitions]
   set ::clock_trunk [build_clock_trunk core_clk $::partition_pins $::clock_register_margin \
     $::clock_root_buffer $::clock_spine_buffer $::clock_delay_buffers $::clock_delay_count \
@@ -88,6 +111,9 @@ proc buffer_test_ports {} {
 proc clock_after_tree {} {
   set ::partition_loads [balance_partition_clocks core_clk $::clock_trunk $::partition_pins \
     $::clock_macro_driver $::clock_partition_chain_buffer $::clock_chain_spacing $::clock_tap_reach]
+  estimate_parasitics -placement
+  hang_macro_clock_pins $::early_pins core_clk $::clock_early_driver $::clock_chain_buffer \
+    $::clock_early_lead clkbuf_early
 }
 
 # report the partition pins against their targets
