@@ -43,18 +43,24 @@ test-early: place-saa_front synth-saa_bank synth-saa
 	done; \
 	exit $$status
 
-# Full sign-off: every level to GDS and its views, the signoff command on the
-# partitions and then the top, and the project's own scripts. A level's run
-# goes to build/signoff/LEVEL, where the top's check of its levels finds it.
+# Full sign-off: the two partitions to GDS and views side by side, then the
+# top built while the partitions' sign-off runs, the top's sign-off, which
+# reads the partitions' runs, and the project's own scripts. A level's run
+# goes to build/signoff/LEVEL. Each build runs at the thread counts that
+# flow/pnr.mk pins.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for level in saa_bank saa_front saa; do \
-	  echo "signoff: building $$level"; \
-	  $(MAKE) final-$$level views-$$level || status=1; \
-	  echo "signoff: signoff run on $$level"; \
-	  signoff run signoff/$$level.toml || status=1; \
-	done; \
+	echo "signoff: building saa_bank and saa_front side by side"; \
+	$(MAKE) -j2 final-saa_bank views-saa_bank final-saa_front views-saa_front || status=1; \
+	echo "signoff: signoff run on saa_bank and saa_front, and building saa"; \
+	signoff run signoff/saa_bank.toml > $(BUILD)/signoff_saa_bank.log 2>&1 & bank=$$!; \
+	signoff run signoff/saa_front.toml > $(BUILD)/signoff_saa_front.log 2>&1 & front=$$!; \
+	$(MAKE) final-saa views-saa || status=1; \
+	wait $$bank || status=1; tail -3 $(BUILD)/signoff_saa_bank.log; \
+	wait $$front || status=1; tail -3 $(BUILD)/signoff_saa_front.log; \
+	echo "signoff: signoff run on saa"; \
+	signoff run signoff/saa.toml || status=1; \
 	echo "signoff: own scripts"; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
