@@ -12,6 +12,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include flow/checks.mk
 include flow/power.mk
+include flow/eco_rtl.mk
 
 # Continuous integration: function checks of every level, the front through
 # placement with its floorplan check, and the early constraint check of every

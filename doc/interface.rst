@@ -334,3 +334,76 @@ capture cycle, because the crossings between them are built for
 asynchronous clocks and capture undefined values when both clocks capture
 at one tester edge. It must change ``core_rst_n`` and ``reg_rst_n`` only
 while both clocks are stopped.
+
+Revision B
+----------
+
+Revision B has the ports, registers, record formats and timing of revision
+A, which the sections above describe, with two differences that you can see
+at the ports. A dump clears every counter word that it sends, and dump
+records leave four egress credits to window records. ``ID`` reads the same
+in both revisions.
+
+Read-and-clear dump
+~~~~~~~~~~~~~~~~~~~
+
+A dump sends each counter word of its range as in revision A and clears the
+word at the point of the flit stream at which it reads it. A flit that counts
+before that point is in the word's records. A flit that counts after it adds
+to zero, so it is in the word's next dump. A write to ``COMMAND`` with bit 0
+set therefore dumps and clears the range, whether or not bit 1 is set, and a
+write with only bit 1 set still clears the range without sending it.
+
+Each included flit is counted exactly once over any sequence of dumps. The
+counters that a word's dumps have sent since the core reset, added to what
+its next dump sends, give the toggles of the word's included flits, as long
+as no counter saturates. A counter that has saturated is sent as
+0xFF_FFFF_FFFF and then counts again from zero.
+
+In revision B these rows take the place of the row for a dump or clear and
+updates of one word in Where requests meet.
+
+======================================  =====================================
+Requests                                Outcome
+======================================  =====================================
+a dump, then flits of one of its        a flit that arrives before
+words                                   ``reg_req`` rises is in this dump's
+                                        records, and one that arrives after
+                                        the dump busy bit falls is in the
+                                        word's next dump; in between the
+                                        order is free, and the points are
+                                        in address order
+a flit that arrives in the cycle in     the order is free, and the flit is
+which its word is read for the dump     in exactly one of the two dumps
+flits at one group per cycle while a    every flit is counted once, before
+dump runs                               or after its word's point; the dump
+                                        takes one flit slot per word, as in
+                                        revision A
+``COMMAND`` with both bits set, or a    the dump runs and clears its range;
+clear and a dump written one after      a command written while another
+the other                               runs is ignored, as in revision A
+a clear and flits of one of its words   as in revision A
+======================================  =====================================
+
+Egress credits
+~~~~~~~~~~~~~~
+
+A dump record is sent only while more than four egress credits remain. The
+count is the one that ``EGRESS`` shows. It is 16 after a core reset, falls
+by one at the edge at which a record is loaded, which is the edge before the
+trace unit samples it, and rises by one at the edge after each edge at which
+``egr_credit`` is sampled high, never above 16. A dump record that the trace
+unit samples at edge *e* is sent only when the count after edge *e* - 2 is 5
+or more. Window records still go first and may take every credit.
+
+The trace unit's buffer of 16 records therefore holds at most 12 dump
+records whose credits the SAA has not regained, and four entries stay free
+for window records. ``EGRESS`` can read 4 while a dump waits.
+
+The trace unit must return the credit of each window record within 8
+cycles. It may hold dump records longer, which delays only the dump. The
+window latency is then at most 14 whenever the input queue holds no flit
+ahead of the closing flit, because every close finds at least four credits,
+and the design gives 12. Records 1 to 20 of a window follow one another as
+in revision A. Record 21 can come up to two cycles later than in revision A
+while the trace unit holds 12 dump records.

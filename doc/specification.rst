@@ -113,7 +113,8 @@ operation into one flop in B1: a clear forces zero, and a dump and an update
 keep the sum. Because the forwarding paths take the value after the write
 select, the next operation on a cleared word sees zero. The dump buffer takes
 the value before the write select, so a dump sends the counters as they stood
-and the read-and-clear dump of the first ECO changes only the decode.
+and the read-and-clear dump of revision B changes only the decode (see
+Revision B).
 
 Counters 3, 6, 9 and 12 each span two macros of different macro pairs. The
 adder of each counter is a 5-bit add followed by a 35-bit increment, so the
@@ -143,7 +144,8 @@ flag set.
 
 The egress register sends one record a cycle while it holds a credit.
 Window records go first. Dump records are taken from the banks in order, one
-record per ``dmp_pop``.
+record per ``dmp_pop``. In revision B a dump record is sent only while more
+than four credits are held (see Revision B).
 
 The register unit answers ``ID`` and ``STATUS`` in the ``reg_clk`` domain and
 sends every other access to the core domain by a four-phase handshake: a
@@ -466,3 +468,128 @@ across. In functional mode the synchronizers and the held data of the
 register handshake make those paths safe, so the bound only keeps their
 delay short of one ``core_clk`` period. In scan shift the two rules for the
 test program under Resets, clocks and test make them safe.
+
+Revision B
+----------
+
+Revision A is the design that the sections above describe. Revision B adds
+two functional changes made after the netlist freeze. The banks' dump becomes
+read-and-clear, for the host software of the next stepping, and the egress
+keeps four credits for window records, for the trace unit's revised buffer,
+which its owner has not approved yet. Both revisions are delivered. Each
+change is a patch to the RTL in ``eco/``, which ``make eco-rtl`` applies to
+copies of ``rtl/`` and ``tb/`` under ``build/eco/``, so that ``rtl/`` and the
+flow still build revision A. The routed databases of revision A are then
+changed by an ECO script on each level.
+
+==========================  ============  ===============================  ===================
+Change                      Level         Logic                            Registers
+==========================  ============  ===============================  ===================
+dump reads and clears       ``saa_bank``  decode of the write select in    input of
+                                          B1                               ``clear_q``, none
+                                                                           added
+credits kept for window     ``saa``       credit condition of the dump     none added
+records                                   records, ``dump_credit_ok``
+==========================  ============  ===============================  ===================
+
+Revision B changes no port of any level, no port budget and no register of
+the register map. The front partition is the same in both revisions. The
+macros, pins, partition ports and clock tree of revision A are kept, and at
+most 300 cells may be added or moved in each level. ``ID`` reads the same in
+both revisions, so host software cannot tell them apart through the register
+port.
+
+Read-and-clear dump
+~~~~~~~~~~~~~~~~~~~
+
+In revision B ``clear_q`` is set for a dump as well as for a clear, so a dump
+writes zero to its word in the same read-modify-write pass that reads it.
+The dump buffer still takes the word ahead of the add and the write select,
+so the records carry the counters as they stood before the dump. The
+forwarding paths take the value after the write select, so the next
+operation on the word starts from zero whether it finds the word in
+``sum_q``, in the write register or in the macro. The rest of the bank,
+``dump_q``, ``dump_load`` and the dump buffer included, works as in revision
+A.
+
+The front issues one operation per slot, and the bank applies them to a word
+in that order. The outcomes below follow, and a testbench can check them at
+the bank's ports or through the dump records.
+
+==========================================  ==========================================
+Operations on one word                      Outcome
+==========================================  ==========================================
+a dump, then an update in the next slot     the record holds the counters without the
+or any later one                            update, and the update adds to zero
+an update in one of the three slots ahead   the update's sum reaches the dump's read
+of a dump, still in the pipeline when the   through the forwarding paths, so the
+dump reads the macro                        record includes it and the word is zero
+                                            after the dump
+an update in the slot right after a dump,   the update takes zero from ``sum_q``
+which finds the dump's write not yet in
+the macro
+a clear and a dump of one range             never at once, because the front runs one
+                                            command at a time; ``COMMAND`` with both
+                                            bits set runs the dump, which leaves the
+                                            range cleared
+a dump of a word under full-rate updates    the dump takes the slot of the bubble
+                                            that the front makes for it; every update
+                                            issued ahead of that slot is in the
+                                            record, and every later one in the word
+                                            after the dump
+a dump of a saturated counter               the record holds 0xFF_FFFF_FFFF and the
+                                            counter counts again from zero
+==========================================  ==========================================
+
+Each included flit is therefore counted exactly once over a sequence of
+dumps: the records of a word and the word's final value add up to the sum of
+its increments, as long as no counter saturates between two dumps. A core
+reset during a dump drops the records not yet sent of words that have
+already been cleared, but its init clears every word anyway.
+
+Credits kept for window records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B a dump record is loaded into the egress register only while
+``credit_count`` is five or more, so a dump record never takes one of the
+last four credits. ``dump_credit_ok`` compares the count with
+``WINDOW_CREDITS`` (4), where revision A tested it for zero. Window records
+still go first and may take every credit. The term of revision A that keeps
+a dump record from taking the last credit while a window record reserves it
+needs a count of one, so it never acts in revision B. The changed condition
+reaches its registers only through ``dump_load``, which selects the egress
+register and steps the credit count and the dump's bank, quarter, wait and
+pop registers. The ECO on the routed top therefore replaces the logic ahead
+of ``dump_load`` and leaves the 272 registers that it feeds as they are.
+
+The trace unit sees the same credit protocol and the same 16 credits. Dump
+records now occupy at most 12 entries of its buffer, and when a dump record
+arrives, at least four entries are free after it. The SAA counts a returned
+credit one cycle after ``egr_credit``, so its count never exceeds the free
+entries. Window records can still fill all 16. ``EGRESS`` reads the count as
+before, and while the trace unit holds dump records it can rest at 4 with a
+dump waiting.
+
+The latency bound counts to a window's record 0, which needs one credit. In
+revision A a dump could take every credit, so record 0 of a window that
+closed while the trace unit held 16 dump records waited for a credit, and the
+bound held only when a credit was free. In revision B dump records leave four
+credits. The credits of the previous window's records have all come back at
+a close, because a window lasts at least 128 cycles, its drain ends within
+about 90 cycles of its close, and the trace unit returns each window
+record's credit within 8 cycles. At least four credits are therefore held at every close,
+whatever the trace unit does with dump records, and record 0 reaches the
+trace unit at edge 12 as in revision A.
+
+Records 1 to 20 follow one every three cycles, and four credits carry them
+at that pace. A record loaded into the egress register at edge *k* is
+sampled at edge *k* + 1, its credit is sampled by edge *k* + 9 and counted at
+edge *k* + 10. The record four places later is loaded at edge *k* + 12, and
+its last read tests the count in the cycle that ends at edge *k* + 11, so the
+first record's credit is already there. Record 21 holds one total and
+follows record 20 after one read, so while the trace unit holds 12 dump
+records it waits two cycles for the credit of record 17. The drain then ends
+two cycles later than in revision A, which the shortest window of 128 cycles
+covers. A dump running during the drain takes only credits above the four,
+so it delays neither record 0 nor records 1 to 20. The trace unit may hold
+dump records as long as it needs, which delays only the dump.
