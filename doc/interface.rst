@@ -216,7 +216,9 @@ Addresses are word addresses. Reads of an address that is not listed return
 =============  =========  ===========  ======================================
 Address        Name       Access       Function
 =============  =========  ===========  ======================================
-0x000          ID         RO           0x5AA0_0040 (bits 7:0 are the bins
+0x000          ID         RO           0x5AA0_0040 in revision A and
+                                       0x5AA0_0140 in revision B (bits 15:8
+                                       are the revision, bits 7:0 the bins
                                        per group)
 0x001          STATUS     RO, W1C      bit 0 CORE_RESET, bit 1 CORE_READY
 0x002          WINDOWS    RO           windows closed since the core reset
@@ -341,8 +343,9 @@ Revision B
 Revision B has the ports, registers, record formats and timing of revision
 A, which the sections above describe, with two differences that you can see
 at the ports. A dump clears every counter word that it sends, and dump
-records leave four egress credits to window records. ``ID`` reads the same
-in both revisions.
+records leave four egress credits to window records. ``ID`` reads
+0x5AA0_0140, so that host software can tell a read-and-clear dump from a
+plain one.
 
 Read-and-clear dump
 ~~~~~~~~~~~~~~~~~~~

@@ -490,14 +490,18 @@ dump reads and clears       ``saa_bank``  decode of the write select in    input
                                                                            added
 credits kept for window     ``saa``       credit condition of the dump     none added
 records                                   records, ``dump_credit_ok``
+revision in ``ID``          ``saa``       constant of ``ID`` in the        none added
+                                          register port's read data
 ==========================  ============  ===============================  ===================
 
 Revision B changes no port of any level, no port budget and no register of
 the register map. The front partition is the same in both revisions. The
 macros, pins, partition ports and clock tree of revision A are kept, and at
-most 300 cells may be added or moved in each level. ``ID`` reads the same in
-both revisions, so host software cannot tell them apart through the register
-port.
+most 300 cells may be added or moved in each level. ``ID`` carries the
+revision in bits 15:8 (0x00 in revision A, 0x01 in revision B), so that host
+software can tell a read-and-clear dump from a plain one. Its constant feeds
+a few gates of the register port's read multiplexer in the ``reg_clk``
+domain, which the top's ECO changes with the credit condition.
 
 Read-and-clear dump
 ~~~~~~~~~~~~~~~~~~~

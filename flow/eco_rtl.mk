@@ -2,7 +2,7 @@
 
 # The ECO design descriptions read the copies from this folder.
 ECO_DIR := build/eco
-ECO_RTL_PATCHES := eco/bank_read_clear.patch eco/egress_credit_hold.patch
+ECO_RTL_PATCHES := eco/bank_read_clear.patch eco/egress_credit_hold.patch eco/revision_id.patch
 ECO_BENCH_PATCH := $(wildcard eco/bench.patch)
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*))
 
