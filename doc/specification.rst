@@ -363,6 +363,18 @@ groups in the same way. Against the partitions' early views every partition
 pin lands within 13 ps of its target at SS and FF, and the top's own
 registers spread over 44 ps at SS.
 
+The last stage of the top's core reset synchronizer is the one top
+register that is not balanced with the others. It launches the reset of
+every register of the front and the banks, through a dozen buffers across
+the die, and the front's table registers, near the root of the front's
+tree, capture it about 85 ps ahead of the front's mean arrival. Clocked
+42 ps after the top's mean, it missed setup into those registers by 40 ps
+in flat timing (run r12). Its clock pin is therefore taken off the clock net
+before the tree is built and hung after it like an SRAM, 60 ps ahead of the
+mean register arrival at SS. Its first stage stays on the tree, and hold at
+the partitions' reset inputs rests on the wire across the die, which is
+longer than the lead.
+
 ======================  ==========  =============  =============
 Figure                  Limit       ``saa_front``  ``saa_bank``
 ======================  ==========  =============  =============
@@ -398,6 +410,14 @@ in both modes. Hold is repaired again on global-route parasitics with 10 ps,
 because the routed layout takes up to 9 ps of hold from paths that the
 earlier estimates showed as repaired. Hold repair may use the kit's HB delay
 cells.
+
+The repair on the extracted layout counts a hold slack under 5 ps at FF as
+a miss, and so do the repairs before it, which aim 5 to 10 ps higher. The
+margin serves two purposes. Flat timing read hold inside a block 4 to 6 ps
+worse than the block alone, and the cells that an ECO adds after the freeze
+load the nets beside them. For the same reason, the registers on the top's
+port paths should stay within 40 ps of the mean arrival at SS, which leaves
+10 ps of the 50 ps limit to the ECO's changes.
 
 The front's routed estimates count its wire capacitance 1.2 times the kit's
 values, because the coupling between the packed wires of its popcount logic
