@@ -6,8 +6,11 @@ against the requirements and working concrete cases through it. The table
 keeps each fault that could be shown with a failing case, how serious it is,
 how the design answers it, and the test or run that covers it. Rows R1 to R15
 come from the first review of the plan and rows S1 and S2 from a second
-reading. A row's cover names a bench run (``saa_tb`` with its plusargs) or a
-flow run, and its state says whether that run has been made and passed.
+reading. Rows B1 to B9 come from a review of revision B that read only the
+requirements, the specification and the interface. Where one of their fixes
+says what the RTL does, that was read from the RTL afterwards. A row's cover
+names a bench run (``saa_tb`` with its plusargs) or a flow run, and its state
+says whether that run has been made and passed.
 
 .. list-table::
    :header-rows: 1
@@ -151,10 +154,13 @@ flow run, and its state says whether that run has been made and passed.
        cells.
      - serious
      - A write select decoded into one flop keeps the sum or forces zero,
-       forwarding is taken after it and dump data before it.
+       forwarding is taken after it and dump data before it. Revision B's
+       read-and-clear dump changes one gate, the decode into ``clear_q``,
+       and adds no flop.
      - bench run ``dumps`` (clear then update and dump then update of one
-       word on consecutive cycles), passed in r03; the ECO's cell count is
-       not measured yet
+       word on consecutive cycles), passed in r03; in revision B,
+       ``+test=eco_dumps`` (see B6), not run yet; the cell count of the
+       bank's ECO on its routed database is not in a run record yet
    * - R15
      - Holding ``scan_en`` at 1 in shift mode leaves every gated flop
        untimed in OpenSTA.
@@ -185,3 +191,147 @@ flow run, and its state says whether that run has been made and passed.
      - The flag is set in the cycle in which a closing flit leaves F1.
      - bench run ``windows`` (closes A, B and C at 128 cycles with a long
        egress stall, B waiting 203 edges and C 76); passed in r03
+   * - B1
+     - Revision B. A dump of words 0 and 1 runs under full-rate flits while
+       the trace unit keeps every dump record. Word 0 sends 12 records, bank
+       3's dump buffer stays full, and word 1 waits for bank 3's dump credit
+       for as long as the records are held. Neither document said whether
+       toggle credits are held back during that wait. If they were,
+       ``tgl_credit`` would stop, no flit or close could arrive, and windows
+       would stop closing.
+     - serious
+     - No RTL change. The scheduler makes a dump word ready only once it
+       holds a dump credit from every bank (``op_ready``), and only a ready
+       operation or a backlog holds credits back, so that wait holds none.
+       Both documents now state the rule, for both revisions. Revision A
+       passes under either reading, so no revision A test tells them apart.
+     - ``+test=eco_held``: ``RANGE`` 0x0000_0100 and a DUMP under full-rate
+       flits from a sender with eight credits, the trace unit holding every
+       dump record and returning each window credit at edge *e* + 8. It
+       checks that 12 dump records arrive, that ``EGRESS`` then reads 4 and
+       ``COMMAND`` shows dump busy, that a flit is accepted in every cycle
+       from the 12th dump record until the records are released (so
+       ``tgl_credit`` keeps running), that windows of 128 cycles close with
+       latency 12, and that the other 20 records follow the release and
+       dump busy then falls; not run yet
+   * - B2
+     - Revision B. The trace unit holds 12 dump records and ``EGRESS`` reads
+       4 when a core reset arrives. The SAA starts again at 16 credits, and
+       no document said that the reset empties the trace unit's buffer, so
+       the next dump's 12 records can take the four entries kept for window
+       records.
+     - serious
+     - The interface's Core reset section now requires the reset to empty
+       the trace unit's buffer of this link's records, held dump records
+       included, and says that they are lost. Its Revision B section and
+       the specification repeat this.
+     - ``+test=eco_reset``: a core reset of two cycles during a dump, and
+       one while the trace unit holds 12 dump records. The trace unit's
+       model empties its buffer at each reset. After the init ``EGRESS``
+       reads 16, a full-range dump and a window close follow, the model
+       never holds more than 16 records, and the window's records come at
+       the edges of ``eco_held``. The next dump of every word holds only
+       flits that arrived after the reset; not run yet
+   * - B3
+     - A close ends a window of 40 cycles and is held. Flit F of word W
+       queues behind it. A DUMP of W requested after F arrived takes a slot
+       while the close waits, so F lands in the next dump, against the rule
+       that a flit that arrives before ``reg_req`` rises counts before. The
+       revision A row and a clear have the same fault.
+     - minor
+     - The interface now gives the exception for both revisions. A flit
+       behind a held close counts after every word that is dumped or
+       cleared while the close waits, and a close is held only in a window
+       shorter than 128 cycles or when the trace unit returns a credit late.
+     - ``+test=eco_dumps``: a DUMP of W requested while a close waits after
+       a 40-cycle window, with flits of W queued behind the close. The
+       model counts those flits after the dump and checks that each is in
+       exactly one dump; not run yet
+   * - B4
+     - A CLEAR of all 128 words, then a DUMP written as soon as ``reg_ack``
+       is seen low. The DUMP reaches the core a few tens of cycles later,
+       while the clear (at least 128 slots) is still busy, so it is
+       ignored, but the revision B row said that the dump runs.
+     - minor
+     - The row now covers only ``COMMAND`` with both bits set, which dumps
+       and clears. A second command runs if it is written after a read of
+       ``COMMAND`` shows the first one's busy bit low, and is ignored if
+       the SAA performs it while the first one is busy.
+     - ``+test=eco_dumps``: that sequence sends no dump record and never
+       shows dump busy; a DUMP written after a read shows clear busy low
+       runs and sends zeros apart from later flits; ``COMMAND`` 0x3 dumps
+       and clears its range; not run yet
+   * - B5
+     - Word W gets 5, is dumped (5 sent), gets 3, is cleared, gets 2 and is
+       dumped (2 sent). The dumps add up to 7 and the toggles to 10, though
+       the rule that the dumps count every flit once named no clear, and one
+       of its sentences named no core reset.
+     - minor
+     - Both documents now count from the later of the last core reset and
+       the last clear of the word, and say that a clear or a core reset
+       drops what the word holds.
+     - ``+test=eco_dumps``: the sequence of the case at the SAA's ports, and
+       random dumps and clears of one range, each word's records compared
+       with the model's sum since its last clear; not run yet
+   * - B6
+     - A bank gets a dump with an increment of 1 in every bin for a word
+       that holds 10. The Bank pipeline section put the dump tap after the
+       add (11 sent), the revision B section before it (10 sent), and the
+       protocol table did not say what ``upd_inc`` holds for a dump or
+       clear.
+     - minor
+     - The RTL takes the dump word at the output of the loop select, after
+       forwarding and before the add, and B1 zeroes the increments of every
+       operation but an update. Both sections now name that tap, and the
+       protocol table says that ``upd_inc`` is zero for a dump or clear and
+       ignored by the bank.
+     - ``+test=eco_dumps``: at ``u_bank0``'s ports, ``upd_inc`` is zero with
+       every dump and clear, and each dump's four quarters on ``dmp_data``
+       equal the model's word before the dump, with updates in each of the
+       three slots ahead of it and the four slots after it. The bench drives
+       the bank only through the front, so a nonzero ``upd_inc`` with a dump
+       is not exercised; not run yet
+   * - B7
+     - The interface gave no record edges for revision A and did not tie the
+       8-cycle credit rule to edges. A trace unit whose window credits are
+       sampled at *e* + 9 while it holds 12 dump records makes the SAA load
+       record 4 at edge 24, record 8 at 37 and record 21 at 79, which the
+       documents did not show to be wrong.
+     - minor
+     - The interface's Windows section now gives the edge of every record,
+       record *r* loaded at 11 + 3\ *r* up to 20 and record 21 at 72, read
+       from the window unit's and the egress's RTL, and states the rule as
+       ``egr_credit`` sampled high by edge *e* + 8 for a record sampled at
+       *e*. Its Revision B section gives record 21 at 72 to 74, and both
+       documents say that the rule has no edge to spare.
+     - ``+test=eco_held``: with 12 dump records held and each window credit
+       sampled at *e* + 8, record *r* is sampled at edge 12 + 3\ *r* up to
+       20 and record 21 at 75; not run yet. In revision A the test
+       ``dumps`` checks the spacing of window records while a dump runs and
+       every credit comes back after one cycle (r03), but no test holds
+       credits to the last edge that the rule allows
+   * - B8
+     - A revision B row gave the outcome for a flit that arrives in the
+       cycle in which its word is read for the dump. No port shows that
+       cycle, so no testbench can pick out the flit, and the row above it
+       already covered the case.
+     - minor
+     - The row is deleted. The row for a dump and flits of its words leaves
+       the order free between the rise of ``reg_req`` and the fall of dump
+       busy.
+     - ``+test=eco_dumps``: flits of each dumped word at full rate around
+       the dump, each in exactly one dump; not run yet
+   * - B9
+     - Both documents announced two changes and listed a third (``ID``
+       reads 0x5AA0_0140), and neither listed the trace unit's relaxed
+       rule, which changes what a link partner must do. The ``ID`` change
+       edits the ``reg_clk`` read multiplexer, which the requested ECOs do
+       not name.
+     - minor
+     - Both documents now list the differences: read-and-clear dumps, four
+       credits kept for window records, the trace unit's rule for window
+       credits only, and ``ID``. They say that ``ID`` was added to the two
+       requested changes, because host software must tell a read-and-clear
+       dump from a plain one.
+     - ``+test=eco_dumps`` reads ``ID`` as 0x5AA0_0140, where the revision A
+       test ``registers`` reads 0x5AA0_0040 (r03); not run yet

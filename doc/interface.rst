@@ -95,11 +95,19 @@ credits can send one flit every cycle. A flit's credit normally comes back in
 the second cycle after the flit was sent, which makes the credit round trip
 four cycles for a sender that registers ``tgl_credit``.
 
-The SAA holds credits back in two cases. While a dump or clear waits for a
-free slot, it returns no credit until a cycle arrives in which no flit leaves
-the queue, and it gives that slot to the operation. While the queue holds a
-flit behind its head, it returns no credit until the queue has drained. The
-credits held back are returned one each cycle afterwards.
+The SAA holds credits back in two cases. While a counter word of a dump or
+clear waits for a free slot, it returns no credit until a cycle arrives in
+which no flit leaves the queue, and it gives that slot to the operation.
+While the queue holds a flit behind its head, it returns no credit until the
+queue has drained. The credits held back are returned one each cycle
+afterwards.
+
+A clear's words, and the first word of a dump, wait for a slot as soon as
+they are due. A later word of a dump waits for a slot only once the word
+before it has been sent in full, which is never before the edge at which the
+trace unit samples that word's last record (bank 3, quarter 3). Until then
+the SAA returns credits as usual, so a trace unit that holds dump records
+never stops ``tgl_credit``.
 
 A flit sent while the sender holds no credit is dropped and counted in
 ``OVERRUN``. It changes nothing else, and its close bit is lost.
@@ -179,15 +187,30 @@ malformed.
 The window latency is the number of ``core_clk`` edges from the edge at which
 the SAA samples the closing flit to the edge at which the trace unit samples
 record 0 of that window. It is at most 14 when the input queue holds no flit
-ahead of the closing flit and an egress credit is free, and the design gives
-12 in that case.
+ahead of the closing flit and an egress credit is free.
 
 The records of a window are sent while the next window accumulates. A window
 must be at least 128 cycles long, counted between the cycles in which two
-closing flits arrive, and the trace unit must return each egress credit
-within 8 cycles. A close that arrives while the previous window's records are
-still being sent waits in the input queue, and the credits of the flits
-behind it are held back, so no toggle is lost.
+closing flits arrive. For every record that the trace unit samples at edge
+*e*, it must return the credit so that ``egr_credit`` is sampled high at edge
+*e* + 8 at the latest. A close that arrives while the previous window's
+records are still being sent waits in the input queue, and the credits of
+the flits behind it are held back, so no toggle is lost.
+
+Under these rules the design sends the records of a window at fixed edges,
+counted like the latency from the edge at which the SAA samples the closing
+flit. Each flit that the input queue holds ahead of the closing flit moves
+every record one edge later.
+
+==============  ========================  ===================================
+Record          Loaded into ``egr_data``  Sampled by the trace unit
+==============  ========================  ===================================
+*r* = 0 to 20   edge 11 + 3\ *r*          edge 12 + 3\ *r* (record 0 at 12)
+21              edge 72                   edge 73
+==============  ========================  ===================================
+
+Dump records take the cycles between window records, so they never move a
+window record.
 
 Register port
 -------------
@@ -283,6 +306,12 @@ a count in one cycle
 register access and core reset          see Resets
 ======================================  =====================================
 
+The row for a dump or clear has one exception. A flit that waits in the input
+queue behind a held close counts after every word that is dumped or cleared
+while the close waits, even when it arrived before ``reg_req`` rose. A close
+is held only when it ends a window shorter than 128 cycles, or when the
+trace unit returns a credit later than Windows allows.
+
 Resets
 ------
 
@@ -304,7 +333,10 @@ rises when the init has finished.
 The link partners are reset with ``core_rst_n``. After it rises they must
 stay quiet: the sender holds no credit until the SAA returns one, the
 sideband source sends no word for 8 cycles, and the trace unit returns no
-credit that it was not given after the reset.
+credit that it was not given after the reset. The reset must also empty the
+trace unit's buffer of this link's records, because the SAA starts again
+with 16 egress credits. Records that the trace unit held at the reset, dump
+records included, are lost.
 
 A register access that meets a core reset is performed exactly once. If its
 core-side part finished before the reset, it completes normally. Otherwise
@@ -341,11 +373,18 @@ Revision B
 ----------
 
 Revision B has the ports, registers, record formats and timing of revision
-A, which the sections above describe, with two differences that you can see
-at the ports. A dump clears every counter word that it sends, and dump
-records leave four egress credits to window records. ``ID`` reads
-0x5AA0_0140, so that host software can tell a read-and-clear dump from a
-plain one.
+A, which the sections above describe, with these differences:
+
+- A dump clears every counter word that it sends.
+- Dump records leave four egress credits to window records.
+- The trace unit may hold dump records as long as it needs, and only the
+  credits of window records must come back by the edge that Windows gives.
+- ``ID`` reads 0x5AA0_0140.
+
+The first two are the changes that were asked for, and the four credits
+kept for window records are what allow the third. The change of ``ID`` was
+added to them, because host software must tell a read-and-clear dump from a
+plain one, and no other register shows the revision.
 
 Read-and-clear dump
 ~~~~~~~~~~~~~~~~~~~
@@ -357,11 +396,13 @@ to zero, so it is in the word's next dump. A write to ``COMMAND`` with bit 0
 set therefore dumps and clears the range, whether or not bit 1 is set, and a
 write with only bit 1 set still clears the range without sending it.
 
-Each included flit is counted exactly once over any sequence of dumps. The
-counters that a word's dumps have sent since the core reset, added to what
-its next dump sends, give the toggles of the word's included flits, as long
-as no counter saturates. A counter that has saturated is sent as
-0xFF_FFFF_FFFF and then counts again from zero.
+Each included flit is in at most one dump. Count from the later of the last
+core reset and the last clear of a word. The counters that the word's dumps
+have sent since then, added to what its next dump sends, give the toggles
+of the word's included flits since then, as long as no counter saturates. A
+clear or a core reset drops what the word holds at that point. A counter
+that has saturated is sent as 0xFF_FFFF_FFFF and then counts again from
+zero.
 
 In revision B these rows take the place of the row for a dump or clear and
 updates of one word in Where requests meet.
@@ -375,16 +416,20 @@ words                                   ``reg_req`` rises is in this dump's
                                         the dump busy bit falls is in the
                                         word's next dump; in between the
                                         order is free, and the points are
-                                        in address order
-a flit that arrives in the cycle in     the order is free, and the flit is
-which its word is read for the dump     in exactly one of the two dumps
+                                        in address order; a flit behind a
+                                        held close is the exception given
+                                        under Where requests meet
 flits at one group per cycle while a    every flit is counted once, before
 dump runs                               or after its word's point; the dump
                                         takes one flit slot per word, as in
                                         revision A
-``COMMAND`` with both bits set, or a    the dump runs and clears its range;
-clear and a dump written one after      a command written while another
-the other                               runs is ignored, as in revision A
+``COMMAND`` with both bits set          the dump runs and clears its range
+two commands written one after the      the second runs if it is written
+other                                   after a read of ``COMMAND`` has
+                                        shown the first one's busy bit low;
+                                        if the SAA performs it while the
+                                        first one is still busy, it is
+                                        ignored, as in revision A
 a clear and flits of one of its words   as in revision A
 ======================================  =====================================
 
@@ -401,12 +446,31 @@ or more. Window records still go first and may take every credit.
 
 The trace unit's buffer of 16 records therefore holds at most 12 dump
 records whose credits the SAA has not regained, and four entries stay free
-for window records. ``EGRESS`` can read 4 while a dump waits.
+for window records. ``EGRESS`` can read 4 while a dump waits. A core reset
+empties the trace unit's buffer of held dump records as well (see Core
+reset).
 
-The trace unit must return the credit of each window record within 8
-cycles. It may hold dump records longer, which delays only the dump. The
-window latency is then at most 14 whenever the input queue holds no flit
-ahead of the closing flit, because every close finds at least four credits,
-and the design gives 12. Records 1 to 20 of a window follow one another as
-in revision A. Record 21 can come up to two cycles later than in revision A
-while the trace unit holds 12 dump records.
+For a window record that the trace unit samples at edge *e*, it must return
+the credit so that ``egr_credit`` is sampled high at edge *e* + 8 at the
+latest. It may hold dump records longer, which delays only the dump. A
+dump word that waits behind held records holds no toggle credit back (see
+Credits), so flits keep arriving at one a cycle. Every close then finds at
+least four credits, and the window latency is at most 14 whenever the input
+queue holds no flit ahead of the closing flit. The records of a window are
+sent at the edges of revision A (see Windows), with one exception.
+
+================  ===========================  ==============================
+Record            Loaded into ``egr_data``     Sampled by the trace unit
+================  ===========================  ==============================
+*r* = 0 to 20     edge 11 + 3\ *r*             edge 12 + 3\ *r*
+21                edge 72 to 74                edge 73 to 75
+================  ===========================  ==============================
+
+Record 21 follows record 20 after one cycle and needs the credit of record
+17. It is loaded at edge 74, two edges late, when the trace unit holds 12
+dump records and returns the credit of record 17 at the latest edge that the
+rule allows. It is loaded earlier when the trace unit holds fewer dump
+records or returns that credit sooner. The rule leaves no edge to spare. If
+the trace unit holds 12 dump records and returns each window credit one edge
+later than the rule allows, record 4 is loaded one edge late, record 8 two
+edges late, and so on, up to record 20 at edge 76 and record 21 at edge 79.

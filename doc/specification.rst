@@ -69,13 +69,18 @@ not on that path either. Both were added after the RTL freeze (see Outline
 at RTL freeze).
 
 The front returns a credit for each flit that leaves F1, one per cycle, and
-counts the credits that it owes. It holds credits back while a dump, clear or
-init operation waits for a slot, and while the queue holds a flit behind the
-head. An operation takes the F2 slot of any cycle in which no flit leaves F1,
-and it then travels F3 to F5 like a flit. The init, which follows every core
-reset, clears the 128 counter words in 128 such slots before the first credit
-is returned. The front also counts the credits that the sender holds, so that
-a flit sent without one is dropped and counted in ``OVERRUN``.
+counts the credits that it owes. It holds credits back while the queue holds
+a flit behind the head, and while an operation is ready and waits for a slot.
+An init or clear operation is ready as soon as it is due. A dump operation is
+ready only once the front holds a dump credit from every bank (``op_ready``
+in the scheduler). A dump word that still waits for a bank's dump buffer to
+empty therefore holds no credit back, and flits keep arriving at full rate
+for as long as that wait lasts. An operation takes the F2 slot of any cycle
+in which no flit leaves F1, and it then travels F3 to F5 like a flit. The
+init, which follows every core reset, clears the 128 counter words in 128
+such slots before the first credit is returned. The front also counts the
+credits that the sender holds, so that a flit sent without one is dropped
+and counted in ``OVERRUN``.
 
 A dump operation needs a dump credit from each bank. The front holds one per
 bank after reset, spends it on each dump operation and regains it on a
@@ -112,9 +117,11 @@ The write select keeps the sum or forces it to zero. It is decoded from the
 operation into one flop in B1: a clear forces zero, and a dump and an update
 keep the sum. Because the forwarding paths take the value after the write
 select, the next operation on a cleared word sees zero. The dump buffer takes
-the value before the write select, so a dump sends the counters as they stood
-and the read-and-clear dump of revision B changes only the decode (see
-Revision B).
+the output of the loop select, which is the word after forwarding and ahead
+of the add and the write select. A dump or clear adds nothing, because B1
+zeroes the increments of every operation but an update, so a dump sends the
+counters as they stood and the read-and-clear dump of revision B changes
+only the decode (see Revision B).
 
 Counters 3, 6, 9 and 12 each span two macros of different macro pairs. The
 adder of each counter is a 5-bit add followed by a 35-bit increment, so the
@@ -188,7 +195,9 @@ Interface       Direction  Protocol
 ==============  =========  ==========================================================
 ``upd_*``       front to   one operation a cycle: ``upd_valid``, ``upd_op`` (0 update,
                 bank       1 dump, 2 clear), ``upd_addr`` {op, group}, ``upd_inc``
-                           (16 increments of 5 bits, bin 16b+i at bits 5i+4 to 5i)
+                           (16 increments of 5 bits, bin 16b+i at bits 5i+4 to 5i;
+                           zero for a dump or clear, and ignored by the bank for
+                           them)
 ``dmp_free``    bank to    one pulse when the dump buffer has been emptied
                 front
 ``dmp_*``       bank to    ``dmp_valid`` level with the current quarter on
@@ -492,15 +501,16 @@ test program under Resets, clocks and test make them safe.
 Revision B
 ----------
 
-Revision A is the design that the sections above describe. Revision B adds
-two functional changes made after the netlist freeze. The banks' dump becomes
-read-and-clear, for the host software of the next stepping, and the egress
-keeps four credits for window records, for the trace unit's revised buffer,
-which its owner has not approved yet. Both revisions are delivered. Each
-change is a patch to the RTL in ``eco/``, which ``make eco-rtl`` applies to
-copies of ``rtl/`` and ``tb/`` under ``build/eco/``, so that ``rtl/`` and the
-flow still build revision A. The routed databases of revision A are then
-changed by an ECO script on each level.
+Revision A is the design that the sections above describe. Revision B makes
+the two functional changes that were asked for after the netlist freeze, and
+a third, smaller one. The banks' dump becomes read-and-clear, for the host
+software of the next stepping, and the egress keeps four credits for window
+records, for the trace unit's revised buffer, which its owner has not
+approved yet. ``ID`` then gives the revision. Both revisions are delivered.
+Each change is a patch to the RTL in ``eco/``, which ``make eco-rtl``
+applies to copies of ``rtl/`` and ``tb/`` under ``build/eco/``, so that
+``rtl/`` and the flow still build revision A. The routed databases of
+revision A are then changed by an ECO script on each level.
 
 ==========================  ============  ===============================  ===================
 Change                      Level         Logic                            Registers
@@ -514,27 +524,36 @@ revision in ``ID``          ``saa``       constant of ``ID`` in the        none 
                                           register port's read data
 ==========================  ============  ===============================  ===================
 
-Revision B changes no port of any level, no port budget and no register of
-the register map. The front partition is the same in both revisions. The
-macros, pins, partition ports and clock tree of revision A are kept, and at
-most 300 cells may be added or moved in each level. ``ID`` carries the
-revision in bits 15:8 (0x00 in revision A, 0x01 in revision B), so that host
-software can tell a read-and-clear dump from a plain one. Its constant feeds
-a few gates of the register port's read multiplexer in the ``reg_clk``
-domain, which the top's ECO changes with the credit condition.
+Revision B changes no port of any level and no port budget, and it adds or
+moves no register of the register map. The value of ``ID`` is the one change
+there. The front partition is the same in both revisions. The macros, pins,
+partition ports and clock tree of revision A are kept, and at most 300 cells
+may be added or moved in each level.
+
+``ID`` carries the revision in bits 15:8 (0x00 in revision A, 0x01 in
+revision B). This change was not among the two that were asked for. It was
+added because host software must tell a read-and-clear dump from a plain
+one, and no other register shows which revision it runs on. Its constant
+feeds a few gates of the register port's read multiplexer in the
+``reg_clk`` domain, away from the egress path, and the top's ECO changes
+them with the credit condition.
+
+The link partners see one more difference. The trace unit may hold dump
+records as long as it needs, and only the credits of window records must
+come back within 8 cycles (see Credits kept for window records).
 
 Read-and-clear dump
 ~~~~~~~~~~~~~~~~~~~
 
 In revision B ``clear_q`` is set for a dump as well as for a clear, so a dump
 writes zero to its word in the same read-modify-write pass that reads it.
-The dump buffer still takes the word ahead of the add and the write select,
-so the records carry the counters as they stood before the dump. The
-forwarding paths take the value after the write select, so the next
-operation on the word starts from zero whether it finds the word in
-``sum_q``, in the write register or in the macro. The rest of the bank,
-``dump_q``, ``dump_load`` and the dump buffer included, works as in revision
-A.
+The dump buffer still takes the output of the loop select, after forwarding
+and ahead of the add and the write select, so the records carry the counters
+as they stood before the dump. The forwarding paths take the value after the
+write select, so the next operation on the word starts from zero whether it
+finds the word in ``sum_q``, in the write register or in the macro. The
+rest of the bank, ``dump_q``, ``dump_load`` and the dump buffer included,
+works as in revision A.
 
 The front issues one operation per slot, and the bank applies them to a word
 in that order. The outcomes below follow, and a testbench can check them at
@@ -565,11 +584,13 @@ a dump of a saturated counter               the record holds 0xFF_FFFF_FFFF and 
                                             counter counts again from zero
 ==========================================  ==========================================
 
-Each included flit is therefore counted exactly once over a sequence of
-dumps: the records of a word and the word's final value add up to the sum of
-its increments, as long as no counter saturates between two dumps. A core
-reset during a dump drops the records not yet sent of words that have
-already been cleared, but its init clears every word anyway.
+Each included flit therefore reaches at most one dump. Counted from the
+later of the last core reset and the last clear of a word, the word's
+records and its final value add up to the sum of its increments, as long as
+no counter saturates. A clear or a core reset drops what the word holds at
+that point. A core reset during a dump also drops the records not yet sent
+of words that the dump has already cleared, but its init clears every word
+anyway.
 
 Credits kept for window records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,6 +615,12 @@ entries. Window records can still fill all 16. ``EGRESS`` reads the count as
 before, and while the trace unit holds dump records it can rest at 4 with a
 dump waiting.
 
+A core reset sets the count back to 16, while the trace unit may hold up to
+12 dump records at that moment. In revision A those records left within 8
+cycles, long before the init ends. In revision B the trace unit must drop
+them when it is reset with the SAA, as the Interface document requires in
+its Core reset section, or its buffer can overflow after the reset.
+
 The latency bound counts to a window's record 0, which needs one credit. In
 revision A a dump could take every credit, so record 0 of a window that
 closed while the trace unit held 16 dump records waited for a credit, and the
@@ -610,10 +637,17 @@ at that pace. A record loaded into the egress register at edge *k* is
 sampled at edge *k* + 1, its credit is sampled by edge *k* + 9 and counted at
 edge *k* + 10. The record four places later is loaded at edge *k* + 12, and
 its last read tests the count in the cycle that ends at edge *k* + 11, so the
-first record's credit is already there. Record 21 holds one total and
-follows record 20 after one read, so while the trace unit holds 12 dump
-records it waits two cycles for the credit of record 17. The drain then ends
+first record's credit is already there. This leaves no edge to spare. A
+trace unit whose credit is sampled one edge later than the rule allows
+delays record 4 by a cycle, record 8 by two and so on, while it holds 12
+dump records.
+Record 21 holds one total and follows record 20 after one read, so while the
+trace unit holds 12 dump records it waits two cycles for the credit of
+record 17. The drain then ends
 two cycles later than in revision A, which the shortest window of 128 cycles
 covers. A dump running during the drain takes only credits above the four,
 so it delays neither record 0 nor records 1 to 20. The trace unit may hold
-dump records as long as it needs, which delays only the dump.
+dump records as long as it needs, which delays only the dump. The front
+holds toggle credits back for a dump word only once every bank has returned
+its dump credit (see Front pipeline), so a dump word that waits behind the
+records of the word before it never stops the flits.
