@@ -16,14 +16,16 @@ $(addprefix scan-flush-,$(LEVELS)): scan-flush-%:
 $(addprefix vt-share-,$(LEVELS)): vt-share-%:
 	LEVEL=$* BUILD=$(BUILD) openroad -no_init -exit -threads 1 scripts/vt_share.tcl
 
-# One sta session for each mode and corner, then one summary line from each
+# One sta session for each mode and corner, then one summary line from each.
+# CHECKS may name another folder for the logs and reports.
 flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(CHECKS)/flat_timing/$(FLAT_TOP)_$${mode}_$$corner.log; \
-	    FLAT_TOP=$(FLAT_TOP) FLAT_MODE=$$mode FLAT_CORNER=$$corner BUILD=$(BUILD) SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
+	    FLAT_TOP=$(FLAT_TOP) FLAT_MODE=$$mode FLAT_CORNER=$$corner BUILD=$(BUILD) FLAT_OUT=$(CHECKS)/flat_timing \
+	      SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
 	      sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	    grep '^flat_timing' $$log || true; \
 	  done; \
@@ -32,7 +34,7 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    summary=$(CHECKS)/flat_timing/$(FLAT_TOP)_$${mode}_$$corner.summary; \
-	    if grep -Eqs '^flat_timing [a-z_]+ [a-z]+ [a-z]+ setup_wns_ps -?[0-9.]+ setup_tns_ps -?[0-9.]+ hold_wns_ps -?[0-9.]+ hold_tns_ps -?[0-9.]+ unannotated [0-9]+$$' $$summary; then \
+	    if grep -Eqs '^flat_timing [a-z_]+ [a-z]+ [a-z]+ setup_wns_ps -?[0-9.]+ setup_tns_ps -?[0-9.]+ hold_wns_ps -?[0-9.]+ hold_tns_ps -?[0-9.]+ arrival_spread_ps [0-9.]+ unannotated [0-9]+$$' $$summary; then \
 	      cat $$summary; \
 	    else \
 	      echo "flat-timing: $$mode at $$corner left no summary that can be read"; status=1; \
