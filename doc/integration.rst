@@ -1,41 +1,88 @@
 Integration notes
 =================
 
-The SAA is delivered as one hard macro, ``saa``, with its two hardened
-partition types inside (one ``saa_front`` and four ``saa_bank``). The chip has
-four SAAs, one for each processor quadrant, and each is placed so that its
-west edge faces the processor array and its east edge the trace unit. This
-document gives what you need to place, connect, time and power it. What is
-seen at its ports is in the Interface document.
+The SAA counts the net toggles of one processor quadrant into per-bin
+counters held in SRAM, and sends per-domain window records and counter dumps
+to the trace unit. It is delivered as one hard macro, ``saa``, in ASAP7 at
+1.0 GHz, with one ``saa_front`` and four ``saa_bank`` partitions hardened
+inside it, and in two revisions that share their ports and outline.
+
+The chip has four SAAs, one for each processor quadrant. Each is placed with
+its west edge facing the processor array and its east edge facing the trace
+unit. What you see at the ports and registers is given in the Interface
+document, and the design behind them in the Specification.
+
+Hand-off files
+--------------
+
+``make views`` writes the views of every level in both revisions and copies
+them into ``build/handoff/revision_a`` and ``build/handoff/revision_b``. Each
+revision folder holds one folder for each level (``saa``, ``saa_front`` and
+``saa_bank``) and a ``MANIFEST.sha256`` with the checksum of every file. You
+need only the ``saa`` folder to place and time the SAA as one macro. The
+partitions' folders serve flat timing and checks inside the SAA.
+
+=================================  ==============================================
+File                               Contents
+=================================  ==============================================
+``LEVEL.gds``                      layout
+``LEVEL.lef``                      abstract
+``LEVEL_slow.lib``,                timing models at SS, TT and FF
+``LEVEL_typical.lib``,
+``LEVEL_fast.lib``
+``LEVEL.v``                        netlist, without physical-only cells
+``LEVEL.spef``                     parasitics of the routed layout
+``LEVEL_func.sdc``,                constraints of the functional and scan shift
+``LEVEL_shift.sdc``                modes
+=================================  ==============================================
+
+=============  ==================  =========================================
+Level          Revision A          Revision B
+=============  ==================  =========================================
+``saa``        routed base         ECO on the routed base
+``saa_bank``   routed base         ECO on the routed base
+``saa_front``  routed base         the files of revision A
+=============  ==================  =========================================
+
+The front is the same in both revisions, so its files are identical in the
+two folders. The run record of the release gives their checksums.
+
+The constraints call ``at_mean_arrival``, a procedure from the SDC library
+of the ``signoff`` command, which you must source before them. Before a
+clock tree exists it gives the bare clock, and afterwards it adds a
+reference pin whose arrival is the mean register arrival, so that every port
+delay counts from that arrival. The constraints assume a BUFx4 driver and a
+10 fF load at every pin.
 
 Outline and pins
 ----------------
 
-The die is 233.06 x 328.86 um. Pins are grouped by
-interface on the edge that faces their partner.
+The die is 232.20 x 328.86 um. Pins are grouped by interface on the edge
+that faces their partner, and revision B keeps every pin where revision A
+has it.
 
-=========  ============================================================
-Edge       Pins
-=========  ============================================================
-west       ``tgl_valid``, ``tgl_flit``, ``tgl_credit``, ``pst_valid``,
-           ``pst_data``
-east       ``egr_valid``, ``egr_data``, ``egr_credit``
-north      ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``,
-           ``reg_*``, ``scan_en``, ``scan_mode``, ``scan_in``,
-           ``scan_out``
-=========  ============================================================
+=========  ======  ============================================================
+Edge       Layer   Pins
+=========  ======  ============================================================
+west       M4      ``tgl_valid``, ``tgl_flit``, ``tgl_credit``, ``pst_valid``,
+                   ``pst_data``
+east       M4      ``egr_valid``, ``egr_data``, ``egr_credit``
+north      M5      ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``,
+                   ``reg_*``, ``scan_en``, ``scan_mode``, ``scan_in``,
+                   ``scan_out``
+=========  ======  ============================================================
 
-Every input pin drives one buffer in the top level and every output pin is
-driven by one, so the load that the macro puts on a chip net and the drive
-it gives are those of the budgets below. The SAA's timing views assume a
-BUFx4 driver and a 10 fF load at each pin.
+Every input pin drives one buffer in the top level, and every output pin is
+driven by one. The abstract blocks every layer from M1 to M9 over the whole
+die and leaves only the pins open, so no chip wire can cross the SAA.
 
 Clocks and budgets
 ------------------
 
 ``core_clk`` runs at 1.0 GHz and ``reg_clk`` at 100 MHz, and they are
-asynchronous. The budgets count from the mean clock arrival at the SAA's port
-registers, and the chip must deliver its side within them.
+asynchronous. The budgets count from the mean clock arrival at the SAA's
+port registers, and the chip must deliver its side within them. Both
+revisions have the same budgets.
 
 ===========  =========  ==============  ===============
 Interface    Clock      Input budget    Output budget
@@ -47,10 +94,129 @@ Interface    Clock      Input budget    Output budget
 ``scan_*``   both       40% of period   40% of period
 ===========  =========  ==============  ===============
 
+The registers of the top and of the partitions meet at one mean arrival from
+the ``core_clk`` pin. The routed top of run r12 puts its port registers within
+45.5 ps of the mean at SS, against the specification's 50 ps.
+
+=====================  ===============  ===============
+Registers              SS (ps)          FF (ps)
+=====================  ===============  ===============
+top                    474.8            300.7
+``saa_front``          453.7            308.5
+``saa_bank`` 0 to 3    449.5 to 477.2   286.7 to 299.5
+=====================  ===============  ===============
+
+The figures are the mean register arrivals of flat timing in run r13, on the
+routed design of run r12.
+
 In scan shift both clocks run at 100 MHz from the tester, in phase, with
 ``scan_mode`` at 1. A capture cycle pulses only one of the two clocks, and
-the resets change only while both clocks are stopped, as the interface's
-Test section asks.
+the resets change only while both clocks are stopped, as the Interface
+document asks in its Test section.
+
+Revision B
+----------
+
+Revision B makes two changes that were asked for after the netlist freeze,
+and a third that lets host software tell the revisions apart. Nothing
+changes at the ports. The ports, their budgets and the pin placement are
+those of revision A.
+
+=============================  ============================  ==============================
+Item                           Revision A                    Revision B
+=============================  ============================  ==============================
+``ID``                         0x5AA0_0040                   0x5AA0_0140
+dump                           sends each word               sends each word and clears it
+dump records                   may take any credit that a    sent only while more than four
+                               window record does not keep   egress credits remain
+dump records held by the       credit due 8 edges after the  may be held as long as the
+trace unit                     record, as for window         trace unit needs
+                               records
+record 21 of a window          sampled at edge 73            sampled at edge 73 to 75
+=============================  ============================  ==============================
+
+No change adds a register. The bank's change is the decode of its write
+select, and the top's changes are the credit condition of the dump records
+and a few gates of the register port's read multiplexer. The macros, pins,
+partition ports and clock tree of revision A are kept. The Interface
+document gives the outcomes of a read-and-clear dump in its section
+Read-and-clear dump.
+
+Revision B is built for the trace unit's revised buffer, which its owner has
+not approved yet. The trace unit keeps the 16 credits and the protocol of
+revision A, and dump records now fill at most 12 entries of its buffer, so
+four stay free for window records. The trace unit must do the following:
+
+- Return the credit of every window record that it samples at edge *e* so
+  that ``egr_credit`` is sampled high at edge *e* + 8 at the latest. The SAA
+  counts the credit at the next edge. The rule has no edge to spare, so a
+  trace unit that holds 12 dump records and is one edge late on every window
+  credit delays record 4 by one cycle, record 8 by two, and so on.
+- Empty its buffer of this link's records, dump records included, at every
+  core reset, because the SAA starts again with 16 credits. In revision A
+  such records left within 8 cycles. In revision B up to 12 can be held, and
+  the buffer overflows after the reset if they stay.
+- Return no credit after a core reset that it was not given after that
+  reset, as in revision A.
+
+A dump record that the trace unit holds delays only the dump. A dump word
+that waits behind held records holds no toggle credit back, so the
+processor array keeps sending one flit a cycle.
+
+How the views are made
+----------------------
+
+Each level's views come from its routed and extracted database. The abstract
+is written by OpenROAD's ``write_abstract_lef`` with
+``-bloat_occupied_layers``, which blocks every used layer over the whole
+block (M1 to M6 in the partitions). The SPEF comes from OpenROAD's
+extraction with the kit's rules. The GDS merges the cell layouts and, at the
+top, the partitions' own GDS. The kit's SRAM macros have only an abstract,
+so their cells are empty in the GDS.
+
+Each Liberty model is written by OpenSTA's ``write_timing_model`` in a session
+of its own with one corner loaded, because with several corners loaded every
+model gets the slow clock-to-output arcs. The session reads the functional
+constraints without ``set_driving_cell``, because the model would count the
+driver into every arc. The model is then rewritten in three ways:
+
+- Every input check becomes a table over the input slew at 5, 60 and 160 ps,
+  taken again with the 5% derates of the constraints (10% on the SRAMs),
+  which ``write_timing_model`` sets aside.
+- A partition's clock port is given the slew that the top's BUFx16f beside
+  that pin gives it, because the partition's insertion and every arc follow
+  that slew (see the table under What you must check).
+- Every clock-to-output arc gets an early copy, moved earlier by the
+  difference between the earliest and the latest arrival at its output, and
+  marked ``sdf_cond : "early"``.
+
+OpenSTA keeps both arcs, because they differ in ``sdf_cond``, and takes the
+later for setup and the earlier for hold. It is the only timer that the views
+were tried with. A tool that drops the copy keeps the later arc, which is
+safe for setup but optimistic for hold.
+
+In run r13 the partitions' models were written in this way, and the routed
+top of run r12 was timed through them. Every crossing between levels then
+agrees with flat timing within 3.3 ps. The earlier models read the core reset
+into the front 52 ps better than flat timing did.
+
+=============================  ===========  ===========  ==========  ==========
+Crossing, functional mode      Setup at SS  Setup at SS  Hold at FF  Hold at FF
+                               by views     flat         by views    flat
+=============================  ===========  ===========  ==========  ==========
+``core_rst_n``, top to front   -39.9        -40.4        276.0       274.9
+``core_rst_n``, top to bank    176.0        172.7        133.7       136.2
+``cfg_*``, top to front        99.6         99.4         60.8        58.9
+``cfg_*``, front to top        489.4        488.1        45.7        45.4
+``upd_*``, front to bank       561.4        559.1        48.0        49.1
+``dmp_free``, bank to front    542.3        544.5        82.6        80.3
+``dmp_*``, bank to top         562.0        564.3        -2.6        -3.7
+``dmp_pop``, top to bank       582.6        579.6        40.5        41.7
+``win_*``, front to top        608.0        607.8        27.3        27.0
+``win_done``, top to front     577.4        577.4        68.5        66.5
+=============================  ===========  ===========  ==========  ==========
+
+Slacks are in ps.
 
 Power
 -----
@@ -62,25 +228,108 @@ first column is at x = 16.53 um and the first row at y = 24.43 um, counted
 from the die's south-west corner, and VDD takes the places where the column
 and row numbers (from 0) add up to an even number.
 
+The abstract shows VDD and VSS only where the rails and straps of M1, M2, M6
+and M8 meet the west and east edges. The bumps are not in it, so take their
+places from the paragraph above.
+
 The static drop of the whole SAA is held to 3% of the supply per rail,
 shared as 2.5% for the top grid and 0.5% for each partition's own grid. The
-estimates behind it are 2.5 mW for each 128x64 macro and 1.5 mW for each
-64x64 macro, 103 mW for the 42 macros together.
+specification's estimates behind it are 2.5 mW for each 128x64 macro and
+1.5 mW for each 64x64 macro, 103 mW for the 42 macros together.
 
-Hand-off views
---------------
+======================  =======  ========================  =======================
+Grid                    Limit    ``signoff`` command       ``make ir-drop-saa``
+======================  =======  ========================  =======================
+``saa_bank``            0.5%     0.37% (r08)
+``saa_front``           0.5%     0.20% (r11)
+top, from the bumps     2.5%     5.38% VDD, 4.81% VSS      1.76% VDD, 1.57% VSS
+                                 (r12)                     (r13)
+======================  =======  ========================  =======================
 
-``make`` builds the hand-off views of every level under
-``build/LEVEL/views/``: GDS, LEF abstract, Liberty timing models at SS, TT
-and FF, the netlist, SPEF and SDC. Each Liberty view is written in a session
-of its own, from an SDC without a driving cell. The SRAMs have only typical
-timing views, so every figure that rests on them is an estimate.
+The ``signoff`` command adds the locked macro power to the power that the
+SRAMs' Liberty already gives, so it counts 8.0 mW for each counter macro and
+369 mW for the design. The project's own check takes each SRAM at the
+specification's figure and the rest of the logic at the workload's power,
+and it stands in for the command on the top's drop. The command's row stays
+open in ``signoff/pending`` with its cause, so the top's sign-off reads
+SIGNOFF OPEN until that is resolved.
+
+What you must check
+-------------------
+
+The views leave out the following, and you must time or check them on the
+chip.
+
+**Clock-pin slew of the partition models.** Each partition model holds its
+insertion as one figure, taken at the clock-pin slew below, which was read on
+the routed top of run r12. If the top's tree changes, or you time a partition
+under another driver, the models must be written again with the new slews
+(``flow/common/views.tcl``).
+
+=============  ===========  ===========  ===========
+Partition      SS (ps)      TT (ps)      FF (ps)
+=============  ===========  ===========  ===========
+``saa_front``  13.0         9.5          8.2
+``saa_bank``   19.4         14.5         12.0
+=============  ===========  ===========  ===========
+
+**Clock slew at the SAA's own pins.** The models of ``saa`` take
+``core_clk`` and ``reg_clk`` with no slew. The ``core_clk`` pin drives a
+BUFx24, and the slew that your tree delivers there adds delay that the
+model's insertion does not carry. Add it when you balance the chip's tree.
+
+**Input slews above 160 ps.** The input checks are tables up to 160 ps, and
+beyond that they are extrapolated. At 240 ps they overstate the margin by
+about 6 ps (run r13).
+
+**Scan shift.** The models are written from the functional constraints
+alone, which hold ``scan_en`` and ``scan_mode`` at 0, so those two pins carry
+no check at all. Shift mode is timed at the top with the same views, and the
+shift paths inside each level are covered by that level's own sign-off in
+shift mode and by flat timing. If you time scan shift on the chip, give
+``scan_en`` and ``scan_mode`` the scan budget of Clocks and budgets.
+
+**Asynchronous resets and the two clocks.** ``core_rst_n`` and ``reg_rst_n``
+are bounded to 1,000 ps on their way to the synchronizers, and so is every
+path between ``core_clk`` and ``reg_clk`` registers, with no hold or removal
+check across. Hold each reset low for at least two cycles of its own clock
+with both clocks running, and in test change it only while both clocks are
+stopped (Interface, Resets and Test).
+
+**The core reset synchronizer.** Its last stage is clocked 60 ps ahead of the
+top's mean register arrival at SS on purpose, so that the reset reaches the
+front's tables in time (Specification, Clock tree). A skew check over the
+top's registers will show it, and a rebalanced tree must keep it. Flat timing
+in run r13 was run on the routed top of run r12, which was built before this
+change, and misses setup there by 40.4 ps at SS.
+
+**SRAM timing.** The kit gives the SRAMs a typical view only, which stands at
+every corner with a 10% derate. Every figure on a path through a counter or
+window macro is therefore an estimate.
+
+**Flat timing.** Besides the reset path above, flat timing in run r13 misses
+hold by 3.7 ps at FF in both modes, in functional mode from the banks' dump
+data into the top's egress. The top timed through the new views shows the
+same miss, at -2.6 ps. ``signoff/pending`` lists every known miss with its
+cause.
 
 Scan
 ----
 
 The SAA has 27 scan chains. Chains 0 to 7 are in the front, 8 to 23 in the
 banks (four each, bank 0 first), 24 and 25 on ``core_clk`` in the top and 26
-on ``reg_clk`` in the top. Every scan flop has only an inverted output. The
-flow writes the length and inversion of each chain into
-``build/LEVEL/scan_chains.txt``.
+on ``reg_clk`` in the top. Every scan flop has only an inverted output.
+Revision B adds no flop, so its chains are those of revision A.
+
+The flow writes the length and inversion of each chain into
+``scan_chains.txt`` in each level's build folder. That file is not among the
+hand-off files.
+
+Status
+------
+
+Run r13 wrote the partitions' models with the method above and timed the
+routed top of run r12 with them. Neither hand-off folder has been written by
+a release run yet, and revision B's ECOs had not been built or signed off by
+run r13. The run record of the release that writes the folders will give
+their figures.
