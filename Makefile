@@ -13,6 +13,8 @@ include flow/pnr.mk
 include flow/checks.mk
 include flow/power.mk
 include flow/eco_rtl.mk
+include flow/eco_pnr.mk
+include flow/handoff.mk
 
 # Continuous integration: function checks of every level, the front through
 # placement with its floorplan check, and the early constraint check of every
@@ -44,24 +46,32 @@ test-early: place-saa_front synth-saa_bank synth-saa
 	done; \
 	exit $$status
 
-# Full sign-off: the two partitions to GDS and views side by side, then the
-# top built while the partitions' sign-off runs, the top's sign-off, which
-# reads the partitions' runs, and the project's own scripts. A level's run
-# goes to build/signoff/LEVEL. Each build runs at the thread counts that
-# flow/pnr.mk pins.
+# Full sign-off of both revisions: the two partitions to GDS and views side
+# by side; the top and the bank's ECO built while the partitions' sign-off
+# runs; the top's ECO built while the top's and the ECO bank's sign-off runs;
+# the ECO top's sign-off, the hand-off folders and the project's own scripts.
+# A level's run goes to build/signoff/NAME, where the tops' checks of their
+# levels find it. Each build runs at the thread counts that flow/pnr.mk pins.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	echo "signoff: building saa_bank and saa_front side by side"; \
 	$(MAKE) -j2 final-saa_bank views-saa_bank final-saa_front views-saa_front || status=1; \
-	echo "signoff: signoff run on saa_bank and saa_front, and building saa"; \
+	echo "signoff: signoff run on saa_bank and saa_front, and building saa and the bank's ECO"; \
 	signoff run signoff/saa_bank.toml > $(BUILD)/signoff_saa_bank.log 2>&1 & bank=$$!; \
 	signoff run signoff/saa_front.toml > $(BUILD)/signoff_saa_front.log 2>&1 & front=$$!; \
-	$(MAKE) final-saa views-saa || status=1; \
+	$(MAKE) final-saa views-saa eco-views-saa_bank || status=1; \
 	wait $$bank || status=1; tail -3 $(BUILD)/signoff_saa_bank.log; \
 	wait $$front || status=1; tail -3 $(BUILD)/signoff_saa_front.log; \
-	echo "signoff: signoff run on saa"; \
-	signoff run signoff/saa.toml || status=1; \
-	echo "signoff: own scripts"; \
+	echo "signoff: signoff run on saa and saa_bank_eco, and building the top's ECO"; \
+	signoff run signoff/saa.toml > $(BUILD)/signoff_saa.log 2>&1 & top=$$!; \
+	signoff run signoff/saa_bank_eco.toml > $(BUILD)/signoff_saa_bank_eco.log 2>&1 & bank_eco=$$!; \
+	$(MAKE) eco-views-saa || status=1; \
+	wait $$top || status=1; tail -3 $(BUILD)/signoff_saa.log; \
+	wait $$bank_eco || status=1; tail -3 $(BUILD)/signoff_saa_bank_eco.log; \
+	echo "signoff: signoff run on saa_eco"; \
+	signoff run signoff/saa_eco.toml || status=1; \
+	echo "signoff: hand-off folders and own scripts"; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
