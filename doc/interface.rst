@@ -124,11 +124,14 @@ still queued. After a core reset every domain is ON at operating point 0.
 Egress
 ------
 
-The SAA sends a record only while it holds an egress credit. It holds 16 after
-a core reset, which is the depth of the trace unit's buffer, and regains one
-for each cycle in which ``egr_credit`` is high. A credit that would take the
-count above 16 is ignored. Window records go ahead of dump records when both
-are ready.
+The SAA sends a record only in a cycle for which it holds an egress credit. It
+holds 16 in the first cycle after a core reset, which is the depth of the trace
+unit's buffer. Its count for cycle *n* + 1 is its count for cycle *n*, less
+one if a record is sent in cycle *n*, plus one if ``egr_credit`` was high in
+cycle *n* - 2, and never more than 16. A credit that would take the count
+above 16 is therefore ignored, and a credit returned in cycle *k* can pay for
+a record in cycle *k* + 3 at the earliest. Window records go ahead of dump
+records when both are ready.
 
 Window record
 ~~~~~~~~~~~~~
@@ -175,6 +178,32 @@ Bits       Field
 
 Bits 242 to 224 are zero in both formats, so ``egr_data[242:224]`` never
 changes. They are reserved, and a receiver must ignore them.
+
+Dump record timing
+~~~~~~~~~~~~~~~~~~
+
+Each dump record has an earliest cycle, set by the record before it.
+
+=================================  ============================================
+Record                             Earliest cycle
+=================================  ============================================
+quarter 1, 2 or 3 of a bank        4 cycles after the bank's previous quarter
+quarter 0 of bank 1, 2 or 3        the cycle after quarter 3 of the bank before
+quarter 0 of bank 0, the first     not fixed at the ports, because it depends
+record of a counter word           on the slot that the flit stream gives the
+                                   dump
+=================================  ============================================
+
+A dump record is sent in the first cycle, at or after its earliest cycle, in
+which all of these hold:
+
+- the SAA holds at least one egress credit for the cycle,
+- no window record is sent in the cycle,
+- the SAA does not hold exactly one credit while a window record follows in
+  the next cycle.
+
+The last condition keeps the credit that the window unit set aside for a
+record when it read the record's last total.
 
 Windows
 -------

@@ -27,4 +27,14 @@ module fakeregfile_128x64 (
     end
   end
 
+`ifdef SAA_BENCH_PRELOAD
+  // Take the testbench's preload word into every counter macro. Counting
+  // from zero cannot reach 40-bit saturation in simulation.
+  always @(saa_model::sram_preload_count) begin
+    if (saa_model::sram_preload_count != 0) begin
+      mem[saa_model::sram_preload_address] = saa_model::sram_preload_word;
+    end
+  end
+`endif
+
 endmodule

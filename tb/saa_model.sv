@@ -18,7 +18,8 @@ package saa_model;
 
   // record timing from the specification
   localparam int WINDOW_RECORD_PITCH = 3;
-  localparam int DUMP_POP_SPACING = 3;
+  localparam int DUMP_QUARTER_EDGES = 4;
+  localparam int DUMP_BANK_EDGES = 1;
   localparam int LEAVE_TO_RECORD_EDGES = 10;
 
   // register addresses
@@ -50,6 +51,11 @@ package saa_model;
 
   localparam longint COUNTER_MAX = (64'd1 << 40) - 1;
   localparam longint TOGGLES_MAX = (64'd1 << 48) - 1;
+
+  // preload of every counter macro, taken by the macro model
+  int sram_preload_count;
+  int sram_preload_address;
+  logic [63:0] sram_preload_word;
 
   // 64 bin increments of 5 bits, bin i at bits 5i+4 to 5i
   typedef logic [319:0] increments_t;
@@ -258,6 +264,20 @@ package saa_model;
       open_requests = 0;
       clear_lower.delete();
       unresolved_races = 0;
+    endfunction
+
+    // Set a word as preloaded into every counter macro. Each bank word is ten macro words, so the
+    // preload repeats every 64 bits of the 640-bit bank word.
+    function void preload(int address, logic [63:0] pattern);
+      logic [639:0] bank_word;
+      if (open_requests != 0 || clear_pending[address] || updates[address].size() != 0) begin
+        report = "bench: a counter word was preloaded while a dump or clear could still cut it";
+        return;
+      end
+      bank_word = {10{pattern}};
+      for (int b = 0; b < BINS; b++) begin
+        base[address][b] = longint'(bank_word[40*(b % 16) +: 40]);
+      end
     endfunction
 
     function void sideband(logic [8:0] word);

@@ -1,6 +1,9 @@
 // SAA top-level testbench
 
-module saa_tb;
+module saa_tb #(
+  // dump records need more than this many egress credits
+  parameter int DUMP_CREDIT_FLOOR = 0
+);
   import saa_model::*;
 
   // clocks and ports
@@ -93,11 +96,23 @@ module saa_tb;
   // record timing
   int record0_edges [int];
   int window_record_edge;
-  int dump_record_edge;
   bit window_pace_check;
   bit window_paced;
   int interleaved_records;
   int lowest_egress_credits;
+
+  // egress credits as the SAA counts them, and the dump record rule
+  typedef enum int {SENT_NONE, SENT_WINDOW, SENT_DUMP} sent_t;
+  int saa_egress_credits;
+  bit credit_history [2];
+  bit timing_started;
+  int previous_held;
+  sent_t previous_sent;
+  int previous_due;
+  int dump_due_edge;
+  int dump_records_timed;
+  int dump_first_records;
+  int dump_cycles_held;
 
   // toggle sender
   int sender_credits;
@@ -418,6 +433,10 @@ module saa_tb;
     next_close_timed = 1'b0;
     record0_edges.delete();
     window_paced = 1'b0;
+    saa_egress_credits = EGRESS_DEPTH;
+    credit_history = '{1'b0, 1'b0};
+    timing_started = 1'b0;
+    dump_due_edge = -1;
     if (dump_watch) begin
       watch_next = 0;
     end
@@ -531,13 +550,6 @@ module saa_tb;
       return;
     end
 
-    // each record of a bank is one pop, and the top pops a bank at most once in three cycles
-    if (quarter != 0 && cycle - dump_record_edge < DUMP_POP_SPACING) begin
-      fail($sformatf("dump word 0x%02x bank %0d: quarter %0d came %0d edges after quarter %0d", dump.word, bank,
-                     quarter, cycle - dump_record_edge, quarter - 1));
-      return;
-    end
-    dump_record_edge = cycle;
     if (window_record != 0) begin
       interleaved_records++;
     end
@@ -581,6 +593,79 @@ module saa_tb;
       2'b10: take_dump_record(seen_egr_data);
       default: fail($sformatf("record of unknown kind 0x%h", seen_egr_data[255:192]));
     endcase
+  endtask
+
+  // judge one cycle against the dump record rule once the next cycle's record is known
+  task automatic judge_dump_cycle(int edge_number, int held, sent_t sent, int due, bit window_next);
+    bit allowed;
+    allowed = held > DUMP_CREDIT_FLOOR && sent != SENT_WINDOW && !(held == 1 && window_next);
+    if (sent == SENT_DUMP && held <= DUMP_CREDIT_FLOOR) begin
+      fail($sformatf("a dump record went out at edge %0d with %0d egress credits held, the rule needs more than %0d",
+                     edge_number, held, DUMP_CREDIT_FLOOR));
+    end
+    if (sent == SENT_DUMP && !allowed) begin
+      fail($sformatf("a dump record took the last egress credit at edge %0d, ahead of a window record", edge_number));
+    end
+    if (sent == SENT_DUMP && due > edge_number) begin
+      fail($sformatf("a dump record went out at edge %0d, before its earliest edge %0d", edge_number, due));
+    end
+    if (sent != SENT_DUMP && due >= 0 && due <= edge_number) begin
+      if (allowed) begin
+        fail($sformatf("dump record due since edge %0d not sent at edge %0d, with %0d egress credits and no window record",
+                       due, edge_number, held));
+      end
+      dump_cycles_held++;
+    end
+  endtask
+
+  // follow the SAA's own egress credit count and time every record by it
+  task automatic time_records();
+    sent_t sent;
+    int held;
+    int due;
+    if (!seen_egr_valid) begin
+      sent = SENT_NONE;
+    end else if (seen_egr_data[255:254] == 2'b01) begin
+      sent = SENT_WINDOW;
+    end else begin
+      sent = SENT_DUMP;
+    end
+    held = saa_egress_credits;
+    due = dump_due_edge;
+    if (timing_started) begin
+      judge_dump_cycle(cycle - 1, previous_held, previous_sent, previous_due, sent == SENT_WINDOW);
+    end
+    if (sent != SENT_NONE && held == 0) begin
+      fail("a record went out in a cycle for which the SAA held no egress credit");
+    end
+
+    // a returned credit reaches the SAA's count two edges after the trace unit gave it
+    saa_egress_credits = held - ((sent != SENT_NONE) ? 1 : 0) + (credit_history[1] ? 1 : 0);
+    if (saa_egress_credits > EGRESS_DEPTH) begin
+      saa_egress_credits = EGRESS_DEPTH;
+    end
+    credit_history[1] = credit_history[0];
+    credit_history[0] = egr_credit;
+
+    // set the earliest edge of the next dump record
+    if (sent == SENT_DUMP) begin
+      if (due < 0) begin
+        dump_first_records++;
+      end else begin
+        dump_records_timed++;
+      end
+      if (seen_egr_data[251:250] != 2'd3) begin
+        dump_due_edge = cycle + DUMP_QUARTER_EDGES;
+      end else if (seen_egr_data[253:252] != 2'd3) begin
+        dump_due_edge = cycle + DUMP_BANK_EDGES;
+      end else begin
+        dump_due_edge = -1;
+      end
+    end
+    previous_held = held;
+    previous_sent = sent;
+    previous_due = due;
+    timing_started = 1'b1;
   endtask
 
   // take toggle flits
@@ -750,6 +835,7 @@ module saa_tb;
         release_edge = cycle;
       end
       take_record();
+      time_records();
       if (egr_credit) begin
         egress_credits = (egress_credits < EGRESS_DEPTH) ? egress_credits + 1 : EGRESS_DEPTH;
       end
@@ -1295,6 +1381,112 @@ module saa_tb;
     end
   endtask
 
+  // write one word into every counter macro at an address, with the link quiet
+  task automatic preload_counters(int address, logic [63:0] pattern);
+    sram_preload_address = address;
+    sram_preload_word = pattern;
+    sram_preload_count++;
+
+    // let the macro models take one preload before the next one changes the word
+    wait_cycles(1);
+    model.report = "";
+    model.preload(address, pattern);
+    if (model.report != "") begin
+      fail(model.report);
+    end
+  endtask
+
+  // add an increment to bins 16k+position and 16k+position+8 of every bank k
+  function automatic logic [511:0] position_flit(int group, int position, int increment);
+    logic [1023:0] nets;
+    int bin;
+    nets = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        bin = 16 * bank + position + 8 * half;
+        nets[16*bin +: 16] = 16'((32'd1 << increment) - 1);
+      end
+    end
+    return pack_flit(nets, group, 1'b0, random_filler());
+  endfunction
+
+  // take a counter from 2^40 - 16 to 2^40 - 1, then past it, then add to it saturated
+  function automatic int stage_increment(int position, int stage);
+    case (stage)
+      0: return 15;
+      1: return 1 + 2 * position;
+      default: return 16;
+    endcase
+  endfunction
+
+  // Take eight words near 2^40 - 1 and through saturation. Word first+p is preloaded with the low five
+  // bits of counter positions p and p+8 clear and every other bit of those counters set. The same 64-bit
+  // pattern fills all ten macros of a bank, so the other counters of the word hold other values near the top.
+  task automatic saturate_counters(int first);
+    step("eight counter words preloaded 31 below 2^40 - 1, read back by a dump");
+    quiesce(3000);
+    for (int p = 0; p < 8; p++) begin
+      preload_counters(first + p, ~(64'h1F << ((40 * p) % 64)));
+    end
+    dump_words(first, first + 7, 4000);
+
+    step("one update of each word, 15 below 2^40 - 1 with the upper bits full");
+    for (int p = 0; p < 8; p++) begin
+      script.push_back(position_flit(first + p, p, 16));
+    end
+    wait_script(100);
+    quiesce(3000);
+    dump_words(first, first + 7, 4000);
+
+    step("to 2^40 - 1 exactly, saturation, and an add to a saturated counter, forwarded at distance 1, 2 and 3");
+    for (int p = 0; p < 2; p++) begin
+      for (int stage = 0; stage < 3; stage++) begin
+        script.push_back(position_flit(first + p, p, stage_increment(p, stage)));
+      end
+    end
+    for (int stage = 0; stage < 3; stage++) begin
+      for (int p = 2; p < 4; p++) begin
+        script.push_back(position_flit(first + p, p, stage_increment(p, stage)));
+      end
+    end
+    for (int stage = 0; stage < 3; stage++) begin
+      for (int p = 4; p < 7; p++) begin
+        script.push_back(position_flit(first + p, p, stage_increment(p, stage)));
+      end
+    end
+    wait_script(100);
+    quiesce(3000);
+
+    step("the same three updates of a word with no update in flight");
+    for (int stage = 0; stage < 3; stage++) begin
+      script.push_back(position_flit(first + 7, 7, stage_increment(7, stage)));
+      wait_script(100);
+      wait_cycles(20);
+    end
+    quiesce(3000);
+    dump_words(first, first + 7, 4000);
+
+    step("dump of the saturated words while flits to them arrive at full rate");
+    traffic(0, 0, 20, 500);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_allowed[g] = (g >= first && g < first + 8);
+    end
+    wait_cycles(100);
+    dump_words(first, first + 7, 8000);
+    sender_on = 1'b0;
+    quiesce(3000);
+    dump_words(first, first + 7, 4000);
+
+    step("clear of the saturated words, then counting from zero");
+    clear_words(first, first + 7, 200);
+    for (int p = 0; p < 8; p++) begin
+      script.push_back(position_flit(first + p, p, 16));
+    end
+    wait_script(100);
+    quiesce(3000);
+    dump_words(first, first + 7, 4000);
+  endtask
+
   // tests
 
   task automatic test_workload();
@@ -1416,6 +1608,7 @@ module saa_tb;
     int group;
     step("power-up");
     power_up();
+    saturate_counters(24);
     group = 13;
     domain = 40;
     map_write(group, domain);
@@ -1569,6 +1762,7 @@ module saa_tb;
   task automatic test_dumps();
     int word;
     int start;
+    int waited;
     step("power-up and operating point 1 on half the domains");
     power_up();
     for (int d = 0; d < DOMAINS; d += 2) begin
@@ -1637,6 +1831,33 @@ module saa_tb;
     dump_words(28, 35, 8000);
     quiesce(3000);
     credit_delay = 1;
+
+    step("dump and window records while the trace unit returns one egress credit in five cycles");
+    trace_stall = 1'b1;
+    start_dump(44, 47);
+    waited = 0;
+    while (egress_credits > DUMP_CREDIT_FLOOR) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 300) begin
+        fail($sformatf("the dump stopped with %0d egress credits left", egress_credits));
+      end
+    end
+    wait_cycles(10);
+    close_now(word);
+    waited = 0;
+    while (dumps.size() != 0 || model.closed.size() != 0) begin
+      trace_release = 1;
+      wait_cycles(5);
+      waited += 5;
+      if (waited > 3000) begin
+        fail($sformatf("records stopped while the trace unit returned credits slowly: %0d dumps, %0d windows left",
+                       dumps.size(), model.closed.size()));
+      end
+    end
+    trace_stall = 1'b0;
+    wait_command_idle(10);
+    quiesce(3000);
 
     step("clear and dump on an idle link");
     start_clear(0, WORDS - 1);
@@ -2318,8 +2539,14 @@ module saa_tb;
     interleaved_records = 0;
     lowest_egress_credits = EGRESS_DEPTH;
     window_record_edge = 0;
-    dump_record_edge = 0;
     egress_credits = EGRESS_DEPTH;
+    saa_egress_credits = EGRESS_DEPTH;
+    credit_history = '{1'b0, 1'b0};
+    timing_started = 1'b0;
+    dump_due_edge = -1;
+    dump_records_timed = 0;
+    dump_first_records = 0;
+    dump_cycles_held = 0;
     traffic(0, 0, 0, 0);
     sender_on = 1'b0;
     core_rst_n = 1'b0;
@@ -2380,6 +2607,9 @@ module saa_tb;
     end
     print_latency();
     $display("[%0d] %0d flits, %0d windows timed, largest latency %0d", cycle, flits_total, windows_timed, max_latency);
+    $display("[%0d] %0d dump records timed to the edge, %0d first records of a word checked for credits only", cycle,
+             dump_records_timed, dump_first_records);
+    $display("[%0d] %0d cycles in which the rule held back a due dump record", cycle, dump_cycles_held);
     if (!failed) begin
       $display("BENCH PASS");
     end
