@@ -11,13 +11,19 @@ set window_lib $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 set macro_lefs [dict create fakeregfile_64x64 $platform_dir/lef/fakeregfile_64x64.lef]
 set macro_libs [dict create \
   fakeregfile_64x64 [dict create slow $window_lib typical $window_lib fast $window_lib]]
+# PARTITION_BUILD_<partition> names another build of a partition, such as the
+# bank's ECO build for the top's ECO.
 set macro_gds {}
 foreach partition {saa_front saa_bank} {
-  dict set macro_lefs $partition build/$partition/$partition_views/$partition.lef
-  foreach corner {slow typical fast} {
-    dict set macro_libs $partition $corner build/$partition/$partition_views/${partition}_$corner.lib
+  set partition_build build/$partition
+  if {[info exists ::env(PARTITION_BUILD_$partition)]} {
+    set partition_build $::env(PARTITION_BUILD_$partition)
   }
-  dict set macro_gds $partition build/$partition/6_final.gds
+  dict set macro_lefs $partition $partition_build/$partition_views/$partition.lef
+  foreach corner {slow typical fast} {
+    dict set macro_libs $partition $corner $partition_build/$partition_views/${partition}_$corner.lib
+  }
+  dict set macro_gds $partition $partition_build/6_final.gds
 }
 
 # floorplan
