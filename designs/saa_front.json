@@ -13,6 +13,7 @@
     "seconds": 40,
     "instance": "dut.u_front",
     "timescale": "1ns/1ps",
+    "defines": ["SAA_BENCH_PRELOAD"],
     "plusargs": ["+test=workload +seed=1", "+test=flits +seed=2", "+test=power +seed=3", "+test=dumps +seed=4",
                  "+test=windows +seed=5", "+test=registers +seed=6", "+test=resets +seed=7", "+test=sweep +seed=8",
                  "+test=random +seed=9", "+test=random +seed=10", "+test=random +seed=11", "+test=saturation +seed=12"]
