@@ -73,7 +73,10 @@ says whether that run has been made and passed.
        0.5%; top 5.4% and 4.8% on the r09 layout with its new straps (r10),
        over its 2.5%; on the routed top of r12, 5.38% on VDD and 4.81% on
        VSS, with 8.0 mW counted for each counter macro where the
-       requirements take 2.5 mW (r11, r12); open
+       requirements take 2.5 mW (r11, r12); the project's own drop check
+       with the specification's SRAM power reads 1.76% and 1.57% on that
+       layout, and the command's figure is a ``tool:`` row (r13); no
+       release run has confirmed it yet; open
    * - R6
      - The partitions had no port budgets, so their own sign-off could not
        constrain ``upd_inc`` and the other ports.
@@ -88,7 +91,11 @@ says whether that run has been made and passed.
        top's core reset synchronizer into the front's tables, which the
        top's sign-off reads at +11.9 ps through the front's timing view,
        and hold -25.3 ps at FF on inputs timed against the top's reference
-       register (r12); open
+       register (r12); with views that carry the derates, input slews and
+       early arcs, and the reset synchronizer's last stage clocked early,
+       flat timing passes in both modes on the dev build of r13 (setup
+       +6.3 ps at SS, hold +6.2 ps at FF); no release run has confirmed it
+       yet; open
    * - R7
      - A sideband word read at F3 applies to flits captured before it but
        still queued, so a domain switched off loses toggles it made while on.

@@ -30,6 +30,10 @@ r12     saa_bank    release     +13.9      0         +5.6      0         0      
 r12     saa_front   release     +22.6      0         -7.9      0         0        11,212
 r12     saa         repair      +11.9      0         +4.0      0         0        76,110
 r12     saa         sign-off    +11.9      0         +0.8      0         0        76,110
+r13     saa_bank    sign-off    +2.3       0         +7.3      0         0        10,868
+r13     saa_front   sign-off    +35.3      0         +7.0      0         0        11,212
+r13     saa_bank    ECO         +2.3       0         +7.3      0         0        10,868
+r13     saa         ECO         +11.9      0         +7.2      0         0        76,110
 ======  ==========  ==========  =========  ========  ========  ========  =======  ==========
 
 Synthesis rows give the cell area, the others the core area. The routing row
@@ -41,7 +45,8 @@ against the front's r09 views, read before its repair round. The top's
 global-route row of r11 gives the figures after the global-route repair and
 the detailed router's violations when it stopped. The top's repair row of
 r12 gives its kept round, extracted, with the detailed router's violations
-after it.
+after it. The ECO rows of r13 give the ECO stage's repair figures,
+extracted, for the bank with its sign-off's hold.
 
 Records:
 
@@ -57,3 +62,4 @@ Records:
 - r10, the repair stage on the extracted layout, the front's scaled capacitance, the top's routing layers and the release run of ``227b268`` (r10_repair_stage.rst)
 - r11, the front's queue registers and its sign-off pass, and the top's routing at the banks' edges (r11_front_queue.rst)
 - r12, the top's routing at the partitions' edges, the top routed and through sign-off, the repair stage's choice of round and the release run of ``170a0bb`` (r12_top_route.rst)
+- r13, timing views against flat timing, the early reset stage, repeatable tree stages, the static drop and its own check, the new bench checks, revision B and its ECO stage, and a dev build of every level (r13_closure.rst)

@@ -16,64 +16,62 @@ abstracts (run r02).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Groups per cycle, back-to-back same-word updates included | at least 1.0 | 1.0 | r03, bench `test=workload`; r08 |
-| Closing flit to first window record | at most 14 cycles | 12 | r03, every bench run with windows; r08 |
-| Setup at SS after placement, ideal clocks | WNS at least -50 ps | front +7.3, bank +23.7, top +1.0 ps | r07, r02 |
-| Setup at SS, bank routed and extracted | WNS at least 0 | +13.3 ps | r08 |
-| Hold at FF, bank routed and extracted, both modes | WNS at least 0 | +6.4 ps | r08 |
-| Setup at SS and hold at FF, front routed and extracted | WNS at least 0 | +36.0 ps, +3.5 ps (sign-off) | r11 |
-| Setup at SS and hold at FF, top routed and extracted | WNS at least 0 | +11.9 ps, +0.8 ps (sign-off, partitions by their timing views); flat timing of the whole design -40.4 ps, -25.3 ps | r12 |
-| Static drop, bank and front | at most 0.5% | bank 0.37%, front 0.20% | r08, r11 |
-| Static drop, top, from the bumps | at most 2.5% | 5.38% VDD, 4.81% VSS, with 8.0 mW counted for each counter macro (see `signoff/pending`) | r12 |
-| SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.4% (final) | r12 |
-| Start utilization | front 50%, bank 46% | front 50.0%, bank 45.5% (set by the SRAM row) | r02 |
-| Channels between partitions | at most 12 um | 10.26 um | r02 |
-| Placed cells | about 104,000 | 101,299 routed (front 39,476, 4 x 13,365 bank, top 8,363) | r12 |
-| Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass at every level, coverage in CI | r03, r08 |
-| Sign-off at every level, base and ECO revisions | SIGNOFF PASS | bank PASS; front PASS (FAIL in the release run of r12); top OPEN on its static drop alone, a pending row; ECOs not started | r08, r11, r12 |
+Revision A is the base design. Revision B adds the two ECOs after netlist
+freeze (the specification's section Revision B): the bank's dump becomes
+read-and-clear, the top sends dump records only while more than four egress
+credits remain, and `ID` reads 0x5AA0_0140. The figures of r13 come from a
+dev build of every level with the flow of commit `f651487` and the bench of
+commit `32f9159`.
 
-The figures come from the runs that the records name. Those of r12 come
-from the flow of commit `cda6420` and the commits before it, on the bank's
-and the front's dev builds; those of r11 from the flow of commit `1da7d92`;
-the release run of r12 rebuilt commit `170a0bb` (moved on to `76686bb`
-before the top's stages) from a clean clone in 178 minutes.
+| Target | Limit | Revision A | Revision B | Run |
+| --- | --- | --- | --- | --- |
+| Groups per cycle, back-to-back same-word updates included | at least 1.0 | 1.0 | not run (no bench patch yet) | r13 |
+| Closing flit to first window record | at most 14 cycles | 12 | not run | r13 |
+| Setup at SS, routed and extracted (sign-off) | WNS at least 0 | front +35.3, bank +2.3, top +11.9 ps (repair stage, extracted; sign-off run pending) | bank +2.3 ps; top not built | r13 |
+| Hold at FF, routed and extracted (sign-off), both modes | WNS at least 0 | front +6.9, bank +7.3, top +7.2 ps (repair stage) | bank +7.3 ps | r13 |
+| Flat timing of the whole design, both modes | WNS at least 0 | setup +6.3 ps at SS, hold +6.2 ps at FF; level means within 27.8 ps | not run | r13 |
+| Port skew of the top at SS | at most 50 ps (aim 40 ps) | not measured yet | not built | r13 |
+| Static drop, partitions | at most 0.5% | bank 0.36%, front 0.17% | bank 0.36% | r13 |
+| Static drop, top, from the bumps | at most 2.5% | own check 1.76% VDD, 1.57% VSS (r12 layout); the command's figure not measured on this build with 8.0 mW counted per counter macro, a `tool:` row | not built | r13 |
+| Cells added or moved by an ECO | at most 300 per level | | bank 1 added, 1 removed, 0 moved; top not routed | r13 |
+| SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.4% | | r12 |
+| Placed cells | about 104,000 | 101,299 routed (front 39,476, 4 x 13,365 bank, top 8,363) | | r12 |
+| Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass; mutants top 27 of 30, bank 30 of 30 | bench patch not written | r13 |
+| Sign-off at every level | SIGNOFF PASS | bank PASS, front PASS, top not judged yet (its sign-off run was ended by the out-of-memory killer) | bank FAIL on the bench alone; top not built | r13 |
 
-The design is not signed off. The bank passes its whole sign-off (r08, and
-in the release runs of r10 and r12). The front passes its whole sign-off
-(r11), since two registers were added to its input queue after the RTL
-freeze; in the release run of r12 its rebuilt layout failed on hold (-7.9 ps
-at FF) and slew, because the repair stage kept its unrepaired round, which
-the stage's choice of round now rules out (r12) and no release run has
-confirmed yet. The top routes clean since the top's floorplan keeps M7 off
-strips along the partitions' east and west edges, where the detailed router
-had left vias whose M6 pieces met the partitions' blockage (r11, r12); it
-has a GDS, and its full sign-off run gives SIGNOFF OPEN: every check passes
-but the static drop (setup +11.9 ps at SS, hold +0.8 ps at FF, port skew 45.5 ps, no DRC,
-slew or capacitance miss; r12). Its drop reads 5.38%, with about 8 mW
-counted for each counter macro where the requirements take 2.5 mW (see
-`signoff/pending`). Flat timing of the whole design fails: setup -40.4 ps at SS from the
-top's core reset synchronizer into the front's tables, and hold -25.3 ps at
-FF on inputs timed against the top's reference register (r12). The two
-ECOs are not started.
-`signoff/pending` lists every known miss with its figure and cause.
+The design is not signed off. In the dev build of r13 the bank and the front
+pass their whole sign-off, and the top's sign-off run was ended by the kernel's out-of-memory killer and started again; its repair stage reads setup +11.9 ps and hold +7.2 ps on the extracted layout. Flat timing
+of the whole design passes in both modes at SS and FF. The top's static
+drop stays a `tool:` row: the command counts 8.0 mW for each counter macro,
+where the requirements take 2.5 mW, and the project's own drop check
+(`make ir-drop`), with the specification's SRAM power, reads 1.76% on the
+layout of r12 and stands in for it. Revision B has its specification,
+review, RTL patches and ECO stage; the bank's ECO is built and passes every
+layout, timing, equivalence and frozen check, and its bench fails because
+the bench patch of revision B is not written yet; the top's ECO has a proven
+patch and is not yet built. No release run of these commits has been made;
+the last, of r12, predates them. `signoff/pending` lists every known miss
+with its figure and cause.
 
 The RTL is frozen at commit `b9c6708`. A later change to `rtl/` must name the
 report, review finding or failing test that calls for it, and the
 specification records the outline of every level at the freeze, which the
 sign-off configurations hold as goals. One change has been made since, to
 the front's input queue, called for by the front's setup in its sign-off
-report of r10 (specification, Outline at RTL freeze).
+report of r10 (specification, Outline at RTL freeze). Revision B changes
+nothing in `rtl/`: its RTL is the three patches in `eco/`.
 
 The project's own scripts cover what the `signoff` command does not: the
-scan shift simulation through every chain (`make scan-flush-LEVEL`, passing
-on all 27 chains of the routed design in r12), flat timing across the
-hierarchy (`make flat-timing`, passing on the bank alone and failing on the
-front alone and on the whole design), the SLVT share (`make
+scan shift simulation through every chain (`make scan-flush-LEVEL`), flat
+timing across the hierarchy with the mean clock arrival of every level
+(`make flat-timing`, passing on the dev build of r13), the SLVT share (`make
 vt-share-LEVEL`), the four-state check of the top's control outputs after
-reset (`make xcheck`, passing in r12) and the floorplan and scan check
-(`make check-floorplan-LEVEL`).
+reset (`make xcheck`), the static drop with the specification's SRAM power
+(`make ir-drop`) and the floorplan and scan check (`make
+check-floorplan-LEVEL`). `make checks` runs all but the last. The `signoff`
+command's static drop of the top is a pending `tool:` row, and the own drop
+check stands in for it until the command can take the specification's SRAM
+power; only SIGNOFF PASS from the command signs a level off.
 
 ## Using the repository
 
@@ -88,7 +86,11 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make synth` | synthesis of every level into `build/LEVEL/synth/` |
 | `make place` | floorplan, power grid and placement of every level |
 | `make final-LEVEL views-LEVEL` | clock tree, routing, repair on the extracted layout, GDS and hand-off views of a level |
-| `make signoff` | every level to GDS, the `signoff` command on each and the own scripts |
+| `make signoff` | both revisions of every level to GDS, the `signoff` command on each, the hand-off folders and the own scripts |
+| `make eco-rtl` | the revision B RTL and bench: the patches in `eco/` applied to copies under `build/eco/` |
+| `make eco-final-LEVEL eco-views-LEVEL` | the ECO stage of the bank or the top on its routed base, GDS and views |
+| `make views` | the hand-off folders of both revisions, `build/handoff/revision_a` and `revision_b`, each with a checksum manifest |
+| `make picture` | the picture of the routed top with its partitions merged |
 | `make checks` | the own scripts on every level |
 | `make check-floorplan-LEVEL` | the floorplan and scan check of a placed level |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level |
