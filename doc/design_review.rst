@@ -166,8 +166,10 @@ says whether that run has been made and passed.
        and adds no flop.
      - bench run ``dumps`` (clear then update and dump then update of one
        word on consecutive cycles), passed in r03; in revision B,
-       ``+test=eco_dumps`` (see B6), not run yet; the cell count of the
-       bank's ECO on its routed database is not in a run record yet
+       ``+test=random +seed=9 +then=eco_dumps`` (see B6), passed in the bench
+       check of ``saa_eco`` and ``saa_bank_eco`` (lock, design and bench
+       only), not yet in a run record; the cell count of the bank's ECO on
+       its routed database is not in a run record yet
    * - R15
      - Holding ``scan_en`` at 1 in shift mode leaves every gated flop
        untimed in OpenSTA.
@@ -212,15 +214,17 @@ says whether that run has been made and passed.
        operation or a backlog holds credits back, so that wait holds none.
        Both documents now state the rule, for both revisions. Revision A
        passes under either reading, so no revision A test tells them apart.
-     - ``+test=eco_held``: ``RANGE`` 0x0000_0100 and a DUMP under full-rate
-       flits from a sender with eight credits, the trace unit holding every
-       dump record and returning each window credit at edge *e* + 8. It
-       checks that 12 dump records arrive, that ``EGRESS`` then reads 4 and
-       ``COMMAND`` shows dump busy, that a flit is accepted in every cycle
-       from the 12th dump record until the records are released (so
-       ``tgl_credit`` keeps running), that windows of 128 cycles close with
-       latency 12, and that the other 20 records follow the release and
-       dump busy then falls; not run yet
+     - ``+test=random +seed=10 +then=eco_held``: ``RANGE`` 0x0000_0100 and a
+       DUMP under full-rate flits from a sender with eight credits, the trace
+       unit holding every dump record and returning each window credit at
+       edge *e* + 8. It checks that exactly 12 dump records arrive, that
+       ``EGRESS`` then reads 4 and ``COMMAND`` shows dump busy, that
+       ``tgl_credit`` is high in every cycle from those two reads on while
+       five windows close 168 cycles apart, each timed with latency at most
+       14 (12 measured), and that the other 20 records follow the release and
+       dump busy falls; passed in the bench check of ``saa_eco`` and
+       ``saa_bank_eco`` (lock, design and bench only), not yet in a run
+       record
    * - B2
      - Revision B. The trace unit holds 12 dump records and ``EGRESS`` reads
        4 when a core reset arrives. The SAA starts again at 16 credits, and
@@ -232,13 +236,16 @@ says whether that run has been made and passed.
        the trace unit's buffer of this link's records, held dump records
        included, and says that they are lost. Its Revision B section and
        the specification repeat this.
-     - ``+test=eco_reset``: a core reset of two cycles during a dump, and
-       one while the trace unit holds 12 dump records. The trace unit's
-       model empties its buffer at each reset. After the init ``EGRESS``
-       reads 16, a full-range dump and a window close follow, the model
-       never holds more than 16 records, and the window's records come at
-       the edges of ``eco_held``. The next dump of every word holds only
-       flits that arrived after the reset; not run yet
+     - ``+test=random +seed=11 +then=eco_reset``: a core reset of two cycles
+       while the trace unit holds 12 dump records, and one 300 cycles into a
+       full-range dump under traffic. The trace unit's model empties its
+       buffer at each reset. After the first reset ``COMMAND`` reads 0 and
+       ``EGRESS`` 16, and windows of 128 cycles and a full-range dump follow
+       under traffic, every record with an egress credit and every window
+       record at the edges of ``eco_held``. Each later dump of every word is
+       compared with the flits that arrived after the reset; passed in the
+       bench check of ``saa_eco`` and ``saa_bank_eco`` (lock, design and
+       bench only), not yet in a run record
    * - B3
      - A close ends a window of 40 cycles and is held. Flit F of word W
        queues behind it. A DUMP of W requested after F arrived takes a slot
@@ -250,10 +257,10 @@ says whether that run has been made and passed.
        behind a held close counts after every word that is dumped or
        cleared while the close waits, and a close is held only in a window
        shorter than 128 cycles or when the trace unit returns a credit late.
-     - ``+test=eco_dumps``: a DUMP of W requested while a close waits after
-       a 40-cycle window, with flits of W queued behind the close. The
-       model counts those flits after the dump and checks that each is in
-       exactly one dump; not run yet
+     - Not covered. ``eco_dumps`` does not yet request a dump while a close
+       waits with flits of the word behind it, and the bench's model would
+       place those flits before the dump, so the exception has no test in
+       either revision; open
    * - B4
      - A CLEAR of all 128 words, then a DUMP written as soon as ``reg_ack``
        is seen low. The DUMP reaches the core a few tens of cycles later,
@@ -264,10 +271,13 @@ says whether that run has been made and passed.
        and clears. A second command runs if it is written after a read of
        ``COMMAND`` shows the first one's busy bit low, and is ignored if
        the SAA performs it while the first one is busy.
-     - ``+test=eco_dumps``: that sequence sends no dump record and never
-       shows dump busy; a DUMP written after a read shows clear busy low
-       runs and sends zeros apart from later flits; ``COMMAND`` 0x3 dumps
-       and clears its range; not run yet
+     - ``+test=random +seed=9 +then=eco_dumps``: that sequence on an idle
+       link sends no dump record, and ``COMMAND`` reads 0 after the clear; a
+       DUMP written after that runs and sends only the later flits;
+       ``COMMAND`` 0x3 under traffic dumps words 8 to 15, and their next dump
+       holds only later flits. Dump busy is not read while the clear runs;
+       passed in the bench check of ``saa_eco`` and ``saa_bank_eco`` (lock,
+       design and bench only), not yet in a run record
    * - B5
      - Word W gets 5, is dumped (5 sent), gets 3, is cleared, gets 2 and is
        dumped (2 sent). The dumps add up to 7 and the toggles to 10, though
@@ -277,9 +287,13 @@ says whether that run has been made and passed.
      - Both documents now count from the later of the last core reset and
        the last clear of the word, and say that a clear or a core reset
        drops what the word holds.
-     - ``+test=eco_dumps``: the sequence of the case at the SAA's ports, and
-       random dumps and clears of one range, each word's records compared
-       with the model's sum since its last clear; not run yet
+     - ``+test=random +seed=9 +then=eco_dumps``: the sequence of the case on
+       one word at the SAA's ports (5 flits, dump, 3 flits, clear, 2 flits,
+       dump), and in ``random`` dumps and clears of one range under traffic,
+       each word's records compared with the model, which clears a word at
+       the point where its dump reads it; passed in the bench check of
+       ``saa_eco`` and ``saa_bank_eco`` (lock, design and bench only), not
+       yet in a run record
    * - B6
      - A bank gets a dump with an increment of 1 in every bin for a word
        that holds 10. The Bank pipeline section put the dump tap after the
@@ -292,12 +306,18 @@ says whether that run has been made and passed.
        operation but an update. Both sections now name that tap, and the
        protocol table says that ``upd_inc`` is zero for a dump or clear and
        ignored by the bank.
-     - ``+test=eco_dumps``: at ``u_bank0``'s ports, ``upd_inc`` is zero with
-       every dump and clear, and each dump's four quarters on ``dmp_data``
-       equal the model's word before the dump, with updates in each of the
-       three slots ahead of it and the four slots after it. The bench drives
-       the bank only through the front, so a nonzero ``upd_inc`` with a dump
-       is not exercised; not run yet
+     - ``+test=random +seed=9 +then=eco_dumps``: dumps of a word with two
+       full flits sent at 8 spacings around its dump, and with flits of one
+       to three neighbouring words at full rate, each record compared with
+       the model at the SAA's ports. The sign-off does not let the bench
+       reach inside the design, so nothing is checked at ``u_bank0``'s own
+       ports, ``upd_inc`` with a dump or clear included, and the slot of each
+       update relative to the dump is not measured. The bank's level runs the
+       same bench with ``u_bank0`` as its design. The bench drives the bank
+       only through the front, so a nonzero ``upd_inc`` with a dump is not
+       exercised; passed in the bench check of ``saa_eco`` and
+       ``saa_bank_eco`` (lock, design and bench only), not yet in a run
+       record
    * - B7
      - The interface gave no record edges for revision A and did not tie the
        8-cycle credit rule to edges. A trace unit whose window credits are
@@ -311,12 +331,15 @@ says whether that run has been made and passed.
        ``egr_credit`` sampled high by edge *e* + 8 for a record sampled at
        *e*. Its Revision B section gives record 21 at 72 to 74, and both
        documents say that the rule has no edge to spare.
-     - ``+test=eco_held``: with 12 dump records held and each window credit
-       sampled at *e* + 8, record *r* is sampled at edge 12 + 3\ *r* up to
-       20 and record 21 at 75; not run yet. In revision A the test
-       ``dumps`` checks the spacing of window records while a dump runs and
-       every credit comes back after one cycle (r03), but no test holds
-       credits to the last edge that the rule allows
+     - ``+test=random +seed=10 +then=eco_held``: with 12 dump records held
+       and each window credit sampled at *e* + 8, record *r* of five windows
+       is sampled at edge 12 + 3\ *r* up to 20 and record 21 at 73 to 75 (75
+       measured), counted from record 0; passed in the bench check of
+       ``saa_eco`` and ``saa_bank_eco`` (lock, design and bench only), not
+       yet in a run record. In revision A the test ``dumps`` checks the
+       spacing of window records while a dump runs and every credit comes
+       back after one cycle (r03), but no test holds credits to the last edge
+       that the rule allows
    * - B8
      - A revision B row gave the outcome for a flit that arrives in the
        cycle in which its word is read for the dump. No port shows that
@@ -326,8 +349,10 @@ says whether that run has been made and passed.
      - The row is deleted. The row for a dump and flits of its words leaves
        the order free between the rise of ``reg_req`` and the fall of dump
        busy.
-     - ``+test=eco_dumps``: flits of each dumped word at full rate around
-       the dump, each in exactly one dump; not run yet
+     - ``+test=random +seed=9 +then=eco_dumps``: flits of each dumped word at
+       full rate around the dump, each in exactly one dump by the model's cut
+       points; passed in the bench check of ``saa_eco`` and ``saa_bank_eco``
+       (lock, design and bench only), not yet in a run record
    * - B9
      - Both documents announced two changes and listed a third (``ID``
        reads 0x5AA0_0140), and neither listed the trace unit's relaxed
@@ -340,5 +365,8 @@ says whether that run has been made and passed.
        credits only, and ``ID``. They say that ``ID`` was added to the two
        requested changes, because host software must tell a read-and-clear
        dump from a plain one.
-     - ``+test=eco_dumps`` reads ``ID`` as 0x5AA0_0140, where the revision A
-       test ``registers`` reads 0x5AA0_0040 (r03); not run yet
+     - ``+test=random +seed=9 +then=eco_dumps`` and the revision B run of
+       ``registers`` read ``ID`` as 0x5AA0_0140, where the revision A test
+       ``registers`` reads 0x5AA0_0040 (r03); passed in the bench check of
+       ``saa_eco`` and ``saa_bank_eco`` (lock, design and bench only), not
+       yet in a run record

@@ -1,0 +1,561 @@
+Revision B bench: read-and-clear dumps, four egress credits kept for window records, ID 0x5AA0_0140, and the tests eco_dumps, eco_held and eco_reset
+
+--- a/tb/saa_model.sv
++++ b/tb/saa_model.sv
+@@ -35,7 +35,7 @@
+   localparam logic [9:0] REG_POWER = 10'h080;
+ 
+   // register values
+-  localparam logic [31:0] ID_VALUE = 32'h5AA0_0040;
++  localparam logic [31:0] ID_VALUE = 32'h5AA0_0140;
+   localparam logic [31:0] RANGE_RESET = 32'h0000_7F00;
+   localparam logic [31:0] RANGE_BITS = 32'h0000_7F7F;
+   localparam logic [31:0] STATUS_CORE_RESET = 32'h1;
+@@ -575,6 +575,7 @@
+               if (clear_pending[address]) begin
+                 resolve_clear(address, clear_cuts[j]);
+               end
++              read_clear(address, dump_cuts[i]);
+               return 1'b1;
+             end
+           end
+@@ -617,6 +618,20 @@
+       end
+     endfunction
+ 
++    // A dump clears its word at its cut point. Keep only the updates after the cut, which add to zero.
++    function void read_clear(int address, int cut);
++      update_t kept [$];
++      foreach (updates[address][i]) begin
++        if (int'(updates[address][i].index) >= cut) begin
++          kept.push_back(updates[address][i]);
++        end
++      end
++      updates[address] = kept;
++      for (int b = 0; b < BINS; b++) begin
++        base[address][b] = 0;
++      end
++    endfunction
++
+     // open dump and clear requests when reg_req rises
+     function saa_dump dump_begin(int first, int last);
+       saa_dump dump;
+--- a/tb/saa_tb.sv
++++ b/tb/saa_tb.sv
+@@ -2,7 +2,7 @@
+ 
+ module saa_tb #(
+   // dump records need more than this many egress credits
+-  parameter int DUMP_CREDIT_FLOOR = 0
++  parameter int DUMP_CREDIT_FLOOR = 4
+ );
+   import saa_model::*;
+ 
+@@ -154,6 +154,14 @@
+   int trace_delay_min;
+   int trace_delay_max;
+   int trace_extra;
++  bit trace_hold_dumps;
++  int held_dumps;
++  int window_credit_edge;
++
++  // window record edges against the close
++  bit record_edge_check;
++  int record_edge_shift;
++  int last_record21_offset;
+ 
+   // dump records counted rather than checked, for resets that race a command
+   bit dump_watch;
+@@ -429,6 +437,7 @@
+     trace_due.delete();
+     trace_extra = 0;
+     trace_release = 0;
++    held_dumps = 0;
+     race_armed = 1'b0;
+     next_close_timed = 1'b0;
+     record0_edges.delete();
+@@ -488,6 +497,9 @@
+       return;
+     end
+     window_record_edge = cycle;
++    if (record_edge_check && window.timed) begin
++      check_record_edge(window, cycle - window.close_edge);
++    end
+ 
+     for (int i = 0; i < 3; i++) begin
+       domain = 3 * window_record + i;
+@@ -512,6 +524,32 @@
+     end
+   endtask
+ 
++  // Records 0 to 20 are sampled at edge 12 + 3r and record 21 at 73 to 75, each moved by the flits that the
++  // queue held ahead of the close, which record 0 shows.
++  task automatic check_record_edge(saa_window window, int offset);
++    int expected;
++    if (window_record == 0) begin
++      record_edge_shift = offset - 12;
++      if (record_edge_shift < 0) begin
++        fail($sformatf("window %0d: record 0 sampled %0d edges after its close, before edge 12", window.number, offset));
++      end
++      return;
++    end
++    if (window_record < WINDOW_RECORDS - 1) begin
++      expected = 12 + 3 * window_record + record_edge_shift;
++      if (offset != expected) begin
++        fail($sformatf("window %0d: record %0d sampled at edge %0d after its close, not %0d", window.number,
++                       window_record, offset, expected));
++      end
++    end else begin
++      last_record21_offset = offset - record_edge_shift;
++      if (last_record21_offset < 73 || last_record21_offset > 75) begin
++        fail($sformatf("window %0d: record 21 sampled at edge %0d after its close, not 73 to 75", window.number,
++                       last_record21_offset));
++      end
++    end
++  endtask
++
+   task automatic watch_dump_record(logic [255:0] record);
+     logic [255:0] header;
+     header = dump_header(watch_word + watch_next / 16, (watch_next % 16) / 4, watch_next % 4);
+@@ -587,7 +625,14 @@
+       lowest_egress_credits = egress_credits;
+     end
+     delay = trace_delay_min + random_below(trace_delay_max - trace_delay_min + 1);
+-    trace_due.push_back(cycle + delay);
++    if (trace_hold_dumps && seen_egr_data[255:254] == 2'b10) begin
++      held_dumps++;
++    end else begin
++      if (trace_hold_dumps) begin
++        delay = window_credit_edge;
++      end
++      trace_due.push_back(cycle + delay);
++    end
+     case (seen_egr_data[255:254])
+       2'b01: take_window_record(seen_egr_data);
+       2'b10: take_dump_record(seen_egr_data);
+@@ -2504,6 +2549,351 @@
+     check_counts();
+   endtask
+ 
++  // revision B
++
++  // give the trace unit's held dump records back, one credit a cycle
++  task automatic release_held_dumps();
++    trace_hold_dumps = 1'b0;
++    trace_extra += held_dumps;
++    held_dumps = 0;
++  endtask
++
++  task automatic wait_held_dumps(int count, int limit);
++    int waited;
++    waited = 0;
++    while (held_dumps < count) begin
++      @(negedge core_clk);
++      waited++;
++      if (waited > limit) begin
++        fail($sformatf("only %0d dump records reached the trace unit, %0d expected", held_dumps, count));
++      end
++    end
++  endtask
++
++  // send flits to one word and wait until they have counted
++  task automatic word_flits(int group, int count);
++    for (int i = 0; i < count; i++) begin
++      script.push_back(random_flit(group, 1 + random_below(SLOTS), 1'b0));
++    end
++    wait_script(200);
++    wait_cycles(20);
++  endtask
++
++  task automatic test_eco_dumps();
++    int word;
++    step("power-up: ID gives revision B");
++    power_up();
++    expect_read(REG_ID, ID_VALUE, "ID");
++    word = 12;
++
++    step("dump, then one update of the word, then a dump that sends that update alone");
++    word_flits(word, 6);
++    dump_words(word, word, 2000);
++    word_flits(word, 1);
++    dump_words(word, word, 2000);
++    dump_words(word, word, 2000);
++
++    step("updates, dump, updates, clear, updates, dump: the second dump sends the last updates only");
++    word_flits(word, 5);
++    dump_words(word, word, 2000);
++    word_flits(word, 3);
++    clear_words(word, word, 100);
++    word_flits(word, 2);
++    dump_words(word, word, 2000);
++
++    step("DUMP written right after a clear of every word is ignored, one written after clear busy falls runs");
++    word_flits(word, 4);
++    start_clear(0, WORDS - 1);
++    write_register(REG_COMMAND, COMMAND_DUMP);
++    finish_clear(0, WORDS - 1, 100);
++    wait_cycles(200);
++    expect_read(REG_COMMAND, '0, "COMMAND after a DUMP that met a busy clear");
++    word_flits(word, 2);
++    dump_words(word - 1, word + 1, 3000);
++
++    step("dump right after one update and one update right after the dump, on an idle link");
++    for (int gap = 0; gap < 8; gap++) begin
++      word_flits(word, 3);
++      fork
++        dump_words(word, word, 2000);
++        begin
++          wait_cycles(gap * 3);
++          script.push_back(random_flit(word, SLOTS, 1'b0));
++          script.push_back(random_flit(word, SLOTS, 1'b0));
++        end
++      join
++      wait_cycles(20);
++    end
++    dump_words(word, word, 2000);
++
++    step("updates of the word in every slot around the dump's read, at distance 1, 2 and 3");
++    for (int distance = 1; distance <= 3; distance++) begin
++      traffic(0, 0, 0, 0);
++      for (int g = 0; g < GROUPS; g++) begin
++        group_allowed[g] = (g >= word && g < word + distance);
++      end
++      pattern_left = 0;
++      wait_cycles(50);
++      for (int round = 0; round < 4; round++) begin
++        dump_words(word, word + distance - 1, 4000);
++        wait_cycles(random_below(20));
++      end
++      sender_on = 1'b0;
++      quiesce(3000);
++      dump_words(word, word + 2, 4000);
++    end
++
++    step("clear and dump of one range: COMMAND with both bits set dumps and leaves the range cleared");
++    traffic(0, 0, 20, 300);
++    wait_cycles(400);
++    write_range(8, 15);
++    hook = HOOK_DUMP;
++    hook_first = 8;
++    hook_last = 15;
++    write_register(REG_COMMAND, COMMAND_DUMP | COMMAND_CLEAR);
++    wait_dumps(8000);
++    sender_on = 1'b0;
++    quiesce(3000);
++    dump_words(8, 15, 4000);
++    clear_words(8, 15, 200);
++    dump_words(8, 15, 4000);
++
++    step("clear then dump of one range under full traffic");
++    traffic(0, 0, 20, 300);
++    wait_cycles(300);
++    clear_words(16, 23, 200);
++    wait_cycles(100);
++    dump_words(16, 23, 8000);
++    dump_words(16, 23, 8000);
++
++    step("dump of a word under full-rate updates of that word, twice, then the rest after the stream stops");
++    traffic(0, 0, 0, 0);
++    allow_only(word);
++    wait_cycles(100);
++    dump_words(word, word, 4000);
++    wait_cycles(40);
++    dump_words(word - 1, word + 1, 4000);
++    sender_on = 1'b0;
++    quiesce(3000);
++    dump_words(word - 1, word + 1, 4000);
++
++    step("saturated counters: preload, dump, then count again from zero");
++    for (int p = 0; p < 4; p++) begin
++      preload_counters(32 + p, (p == 0) ? '1 : ~(64'h1F << ((40 * p) % 64)));
++    end
++    script.push_back(position_flit(33, 1, 16));
++    script.push_back(position_flit(34, 2, 16));
++    script.push_back(position_flit(34, 2, 16));
++    wait_script(100);
++    quiesce(3000);
++    dump_words(32, 35, 4000);
++    for (int p = 0; p < 4; p++) begin
++      script.push_back(position_flit(32 + p, p, 1 + p));
++    end
++    wait_script(100);
++    quiesce(3000);
++    dump_words(32, 35, 4000);
++    dump_words(32, 35, 4000);
++
++    step("full dump twice: every word's counters are sent once and then read zero");
++    traffic(SHORTEST_WINDOW, 5, 20, 300);
++    wait_cycles(800);
++    sender_on = 1'b0;
++    wait_cycles(30);
++    close_now(1);
++    quiesce(3000);
++    dump_words(0, WORDS - 1, 20000);
++    dump_words(0, WORDS - 1, 20000);
++    check_counts();
++  endtask
++
++  // Hold every dump record in the trace unit and return each window credit at e + 8, while flits run at full
++  // rate and windows close.
++  task automatic test_eco_held();
++    int start;
++    int flits_before;
++    int credits_seen;
++    int timed_before;
++    step("power-up");
++    power_up();
++
++    step("full-rate flits, a dump whose records the trace unit holds");
++    traffic(0, 0, 20, 300);
++    trace_hold_dumps = 1'b1;
++    record_edge_check = 1'b1;
++    wait_cycles(200);
++    start_dump(0, 1);
++    wait_held_dumps(EGRESS_DEPTH - 4, 2000);
++    wait_cycles(20);
++    if (held_dumps != EGRESS_DEPTH - 4) begin
++      fail($sformatf("the trace unit holds %0d dump records, the rule allows 12", held_dumps));
++    end
++    expect_read(REG_EGRESS, 32'd4, "EGRESS with twelve dump records held");
++    expect_read(REG_COMMAND, COMMAND_DUMP, "COMMAND with twelve dump records held");
++
++    step("toggle credits every cycle and windows closing at full rate while the dump waits");
++    timed_before = windows_timed;
++    for (int window = 0; window < 5; window++) begin
++      credits_seen = 0;
++      start = cycle;
++      flits_before = flits_total;
++      close_now(random_below(GROUPS));
++      while (cycle < start + SHORTEST_WINDOW + 40) begin
++        @(negedge core_clk);
++        if (!seen_tgl_credit) begin
++          fail($sformatf("no toggle credit in cycle %0d while the trace unit held %0d dump records", cycle,
++                         held_dumps));
++        end
++        credits_seen++;
++      end
++      if (flits_total - flits_before < credits_seen - 4) begin
++        fail($sformatf("%0d flits in %0d cycles while dump records were held", flits_total - flits_before,
++                       credits_seen));
++      end
++      if (held_dumps != EGRESS_DEPTH - 4) begin
++        fail($sformatf("the trace unit holds %0d dump records during windows, not 12", held_dumps));
++      end
++    end
++    $display("[%0d] %0d windows timed, record 21 of the last at edge %0d", cycle, windows_timed - timed_before,
++             last_record21_offset);
++    if (windows_timed - timed_before < 5) begin
++      fail($sformatf("only %0d windows were timed while dump records were held", windows_timed - timed_before));
++    end
++
++    step("the trace unit gives the held records back and the dump finishes");
++    release_held_dumps();
++    wait_dumps(8000);
++    record_edge_check = 1'b0;
++    sender_on = 1'b0;
++    wait_cycles(30);
++    close_now(2);
++    quiesce(3000);
++    dump_words(0, WORDS - 1, 20000);
++    check_counts();
++  endtask
++
++  task automatic test_eco_reset();
++    step("power-up");
++    power_up();
++
++    step("core reset while the trace unit holds twelve dump records");
++    traffic(SHORTEST_WINDOW, 0, 20, 300);
++    trace_hold_dumps = 1'b1;
++    wait_cycles(300);
++    start_dump(0, 40);
++    wait_held_dumps(EGRESS_DEPTH - 4, 2000);
++    sender_on = 1'b0;
++    wait_cycles(30);
++    pulse_core_reset(0.37);
++    if (held_dumps != 0) begin
++      fail("bench: the trace unit kept dump records over a core reset");
++    end
++    trace_hold_dumps = 1'b0;
++    slow_port = 1'b1;
++    wait_ready(60);
++    slow_port = 1'b0;
++    expect_read(REG_COMMAND, '0, "COMMAND after a core reset ended a held dump");
++    expect_read(REG_EGRESS, 32'(EGRESS_DEPTH), "EGRESS after a core reset with dump records held");
++    write_register(REG_STATUS, STATUS_CORE_RESET);
++
++    step("traffic, windows at their record edges and a full dump after the reset");
++    traffic(SHORTEST_WINDOW, 0, 20, 300);
++    trace_delay_min = 8;
++    record_edge_check = 1'b1;
++    wait_cycles(600);
++    dump_words(0, WORDS - 1, 20000);
++    record_edge_check = 1'b0;
++    trace_delay_min = 1;
++    sender_on = 1'b0;
++    wait_cycles(30);
++    close_now(3);
++    quiesce(3000);
++    check_counts();
++
++    step("core reset in the middle of a dump with the trace unit returning credits");
++    traffic(SHORTEST_WINDOW, 0, 20, 300);
++    wait_cycles(200);
++    start_dump(0, WORDS - 1);
++    wait_cycles(300);
++    pulse_core_reset(0.61);
++    slow_port = 1'b1;
++    wait_ready(60);
++    slow_port = 1'b0;
++    expect_read(REG_COMMAND, '0, "COMMAND after a core reset ended a dump");
++    write_register(REG_STATUS, STATUS_CORE_RESET);
++
++    step("dumps after the reset: counts since the init only");
++    wait_cycles(400);
++    dump_words(0, 63, 12000);
++    sender_on = 1'b0;
++    wait_cycles(30);
++    close_now(4);
++    quiesce(3000);
++    dump_words(0, WORDS - 1, 20000);
++    check_counts();
++  endtask
++
++  // run one test by name
++  task automatic run_test(string name);
++    case (name)
++      "workload": begin
++        watchdog_limit = cycle + 40000;
++        test_workload();
++      end
++      "flits": begin
++        watchdog_limit = cycle + 30000;
++        test_flits();
++      end
++      "saturation": begin
++        watchdog_limit = cycle + 160000;
++        test_saturation();
++      end
++      "power": begin
++        watchdog_limit = cycle + 40000;
++        test_power();
++      end
++      "dumps": begin
++        watchdog_limit = cycle + 50000;
++        test_dumps();
++      end
++      "windows": begin
++        watchdog_limit = cycle + 15000;
++        test_windows();
++      end
++      "registers": begin
++        watchdog_limit = cycle + 110000;
++        test_registers();
++      end
++      "resets": begin
++        watchdog_limit = cycle + 55000;
++        test_resets();
++      end
++      "sweep": begin
++        watchdog_limit = cycle + 75000;
++        test_sweep();
++      end
++      "random": begin
++        watchdog_limit = cycle + 50000;
++        test_random();
++      end
++      "eco_dumps": begin
++        watchdog_limit = cycle + 120000;
++        test_eco_dumps();
++      end
++      "eco_held": begin
++        watchdog_limit = cycle + 40000;
++        test_eco_held();
++      end
++      "eco_reset": begin
++        watchdog_limit = cycle + 60000;
++        test_eco_reset();
++      end
++      default: begin
++        fail($sformatf("unknown test '%s'", name));
++      end
++    endcase
++  endtask
++
+   // select and run the test
+   initial begin
+     model = new();
+@@ -2519,6 +2909,13 @@
+     trace_stall = 1'b0;
+     trace_release = 0;
+     trace_extra = 0;
++    trace_hold_dumps = 1'b0;
++    held_dumps = 0;
++    window_credit_edge = 8;
++    void'($value$plusargs("window_credit_edge=%d", window_credit_edge));
++    record_edge_check = 1'b0;
++    record_edge_shift = 0;
++    last_record21_offset = -1;
+     sender_on = 1'b0;
+     hook = HOOK_NONE;
+     race_armed = 1'b0;
+@@ -2557,51 +2954,14 @@
+     void'($value$plusargs("seed=%d", seed));
+     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
+     $display("saa_tb: test %s, seed %0d", test_name, seed);
+-    case (test_name)
+-      "workload": begin
+-        watchdog_limit = 40000;
+-        test_workload();
+-      end
+-      "flits": begin
+-        watchdog_limit = 30000;
+-        test_flits();
+-      end
+-      "saturation": begin
+-        watchdog_limit = 160000;
+-        test_saturation();
+-      end
+-      "power": begin
+-        watchdog_limit = 40000;
+-        test_power();
+-      end
+-      "dumps": begin
+-        watchdog_limit = 50000;
+-        test_dumps();
+-      end
+-      "windows": begin
+-        watchdog_limit = 15000;
+-        test_windows();
+-      end
+-      "registers": begin
+-        watchdog_limit = 110000;
+-        test_registers();
+-      end
+-      "resets": begin
+-        watchdog_limit = 55000;
+-        test_resets();
+-      end
+-      "sweep": begin
+-        watchdog_limit = 75000;
+-        test_sweep();
+-      end
+-      "random": begin
+-        watchdog_limit = 50000;
+-        test_random();
+-      end
+-      default: begin
+-        fail($sformatf("unknown test '%s'", test_name));
+-      end
+-    endcase
++    run_test(test_name);
++
++    // Run a second test after the first when +then names one, so that the revision B tests fit in the twelve
++    // runs that the sign-off allows.
++    if ($value$plusargs("then=%s", test_name)) begin
++      $display("saa_tb: then test %s", test_name);
++      run_test(test_name);
++    end
+     if (sustained_measured) begin
+       $display("FIGURE groups_per_cycle %0.4f", groups_per_cycle);
+     end
