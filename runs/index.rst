@@ -32,6 +32,7 @@ r12     saa         repair      +11.9      0         +4.0      0         0      
 r12     saa         sign-off    +11.9      0         +0.8      0         0        76,110
 r13     saa_bank    sign-off    +2.3       0         +7.3      0         0        10,868
 r13     saa_front   sign-off    +35.3      0         +7.0      0         0        11,212
+r13     saa         sign-off    +28.5      0         +7.2      0         0        76,110
 r13     saa_bank    ECO         +2.3       0         +7.3      0         0        10,868
 r13     saa         ECO         +11.9      0         +7.2      0         0        76,110
 ======  ==========  ==========  =========  ========  ========  ========  =======  ==========

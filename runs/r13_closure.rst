@@ -298,7 +298,7 @@ Level       Verdict         Setup, SS     Hold, FF     Port skew   Drop
 ==========  ==============  ============  ===========  ==========  =========
 saa_bank    SIGNOFF PASS    +2.3 ps       +7.3 ps      19.5 ps     0.36%
 saa_front   SIGNOFF PASS    +35.3 ps      +7.0 ps      22.7 ps     0.17%
-saa         not judged      (+11.9 ps)    (+7.2 ps)    --          --
+saa         SIGNOFF OPEN    +17.2 ps      +7.2 ps      33.3 ps     5.38%
 ==========  ==============  ============  ===========  ==========  =========
 
 The bank's setup margin is thin (+2.3 ps at SS, against +13.3 ps in r08);
@@ -338,7 +338,20 @@ Own scripts on the dev build
   (VSS), against 0.5%; the top's check failed, because the top's sign-off
   run that it reads its power from had been ended by the kernel's
   out-of-memory killer while a CI trial and other runs shared the machine,
-  so no top figure of the own drop check comes from this build.
+  so the top's own drop figure comes from a run after its second sign-off
+  run (below).
 
 The top's sign-off run was started again once the machine was free.
-The top's figures in parentheses in the sign-off table are the repair stage's, since its sign-off run had not ended when this record was written.
+The second run (``--record``, 41 minutes on a shared machine) gives the
+top SIGNOFF OPEN: every check passes but the static drop, whose row is the
+``tool:`` row::
+
+    fail drop/VDD: 5.3754 % (at most 2.5), 37.6 mV at u_bank3 (128.139, 37.14)
+    port_skew/func/SS/core_clk 0.03333 ns (at most 0.05), u_egress.dump_address[4]$_DFFE_PP_/CLK at 0.388, mean 0.4214
+    SIGNOFF OPEN saa (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own drop check (``make ir-drop-saa``) then reads the top of this build
+at 137.4 mW: 12.30 mV (1.76%) on VDD and 11.00 mV (1.57%) on VSS, and
+passes. The port skew is 33.3 ps at SS, inside the 40 ps aim, with no change to the
+tree beyond the early reset stage. The command's drop figure is the same as
+in r12, since the grid did not change.

@@ -3,19 +3,19 @@ saa,bench_groups_per_cycle,1
 saa,bench_sustained_end_ns,14048
 saa,bench_sustained_start_ns,2048
 saa,bench_window_latency_cycles,12
-saa,cell_area_um2,1247.8
+saa,cell_area_um2,1259.7
 saa,core_area_um2,76110.5
 saa,die_area_um2,76361.3
 saa,excepted_endpoints,692
 saa,exceptions,15
-saa,hold_slack_ns,0.000833
+saa,hold_slack_ns,0.007152
 saa,max_delays_ns,1
 saa,period_ns,1
-saa,power_mw,369.079
-saa,setup_slack_ns,0.011936
+saa,power_mw,368.882
+saa,setup_slack_ns,0.017244
 saa,synth_cells,6021
 saa,timed_endpoints,10619
-saa,wire_length_um,139339
+saa,wire_length_um,138747
 saa_bank,bench_groups_per_cycle,1
 saa_bank,bench_sustained_end_ns,14048
 saa_bank,bench_sustained_start_ns,2048

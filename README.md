@@ -27,25 +27,25 @@ commit `32f9159`.
 | --- | --- | --- | --- | --- |
 | Groups per cycle, back-to-back same-word updates included | at least 1.0 | 1.0 | not run (no bench patch yet) | r13 |
 | Closing flit to first window record | at most 14 cycles | 12 | not run | r13 |
-| Setup at SS, routed and extracted (sign-off) | WNS at least 0 | front +35.3, bank +2.3, top +11.9 ps (repair stage, extracted; sign-off run pending) | bank +2.3 ps; top +11.9 ps (repair stage) | r13 |
-| Hold at FF, routed and extracted (sign-off), both modes | WNS at least 0 | front +7.0, bank +7.3, top +7.2 ps (repair stage) | bank +7.3 ps; top +7.2 ps (repair stage) | r13 |
+| Setup at SS, routed and extracted (sign-off) | WNS at least 0 | front +35.3, bank +2.3, top +17.2 ps | bank +2.3 ps; top +11.9 ps (repair stage) | r13 |
+| Hold at FF, routed and extracted (sign-off), both modes | WNS at least 0 | front +7.0, bank +7.3, top +7.2 ps | bank +7.3 ps; top +7.2 ps (repair stage) | r13 |
 | Flat timing of the whole design, both modes | WNS at least 0 | setup +6.3 ps at SS, hold +6.2 ps at FF; level means within 27.8 ps | not run | r13 |
-| Port skew of the top at SS | at most 50 ps (aim 40 ps) | not measured yet | not measured yet | r13 |
+| Port skew of the top at SS | at most 50 ps (aim 40 ps) | 33.3 ps | not measured yet | r13 |
 | Static drop, partitions | at most 0.5% | bank 0.36%, front 0.17% | bank 0.36% | r13 |
-| Static drop, top, from the bumps | at most 2.5% | own check 1.76% VDD, 1.57% VSS (r12 layout); the command's figure not measured on this build with 8.0 mW counted per counter macro, a `tool:` row | not measured | r13 |
+| Static drop, top, from the bumps | at most 2.5% | own check 1.76% VDD, 1.57% VSS; the command's figure 5.38% VDD, 4.81% VSS with 8.0 mW counted per counter macro, a `tool:` row | not measured | r13 |
 | Cells added or moved by an ECO | at most 300 per level | | bank 1 added, 1 removed, 0 moved; top 21 added, 9 removed, 0 moved | r13 |
 | SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.2% | | r13 |
 | Placed cells | about 104,000 | 101,344 routed (front 39,315, 4 x 13,382 bank, top 8,501) | top +12 | r13 |
 | Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass; mutants top 27 of 30, bank 30 of 30 | bench patch not written | r13 |
-| Sign-off at every level | SIGNOFF PASS | bank PASS, front PASS, top not judged yet (its sign-off run was ended by the out-of-memory killer) | bank FAIL on the bench alone (no bench patch); top run in part | r13 |
+| Sign-off at every level | SIGNOFF PASS | bank PASS, front PASS, top OPEN on its static drop alone, a `tool:` row | bank FAIL on the bench alone (no bench patch); top run in part | r13 |
 
 The design is not signed off. In the dev build of r13 the bank and the front
-pass their whole sign-off, and the top's sign-off run was ended by the kernel's out-of-memory killer and started again; its repair stage reads setup +11.9 ps and hold +7.2 ps on the extracted layout. Flat timing
+pass their whole sign-off, and the top gives SIGNOFF OPEN: every check passes but the static drop (setup +17.2 ps at SS, hold +7.2 ps at FF, port skew 33.3 ps, no DRC). Flat timing
 of the whole design passes in both modes at SS and FF. The top's static
 drop stays a `tool:` row: the command counts 8.0 mW for each counter macro,
 where the requirements take 2.5 mW, and the project's own drop check
-(`make ir-drop`), with the specification's SRAM power, reads 1.76% on the
-layout of r12 and stands in for it. Revision B has its specification,
+(`make ir-drop`), with the specification's SRAM power, reads 1.76% and
+stands in for it. Revision B has its specification,
 review, RTL patches and ECO stage; the bank's ECO is built and passes every
 layout, timing, equivalence and frozen check, and its bench fails because
 the bench patch of revision B is not written yet; the top's ECO is built
