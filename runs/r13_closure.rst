@@ -263,7 +263,12 @@ scan flush passed. The top's ECO ran on the top of this dev build, with the bank
     5_eco: routed layout as extracted, setup wns 11.9 ps tns 0.0 ps, hold wns 7.2 ps, 0 slew violations
     eco: 21 cells added, 9 removed, 0 resized, 0 moved, 21 added or moved of 300
 
-Its sign-off was run only in part, on lock, design, equivalence, frozen, goals, placement, routing, LVS, slack, clocks and electrical, and had not ended when this record was written. No bench patch of
+Its sign-off was run only in part (``--only`` lock, design, equivalence,
+frozen, goals, placement, routing, LVS, slack, clocks and electrical), before
+the bench patch of revision B landed. Frozen (5 of 5), equivalence, slack,
+clocks, electrical, routing and LVS pass, and the goals pass on the outline,
+``cells_added`` 21 and ``cells_moved`` 0; the two bench goals had no figure,
+since the bench was left out, so the run reads SIGNOFF FAIL on goals. No bench patch of
 revision B exists yet, so neither ECO level has a bench, coverage or
 mutant result of revision B, and the patched bench's checks of the 14-cycle
 bound with dumps held and of full-rate same-word updates on revision B are
