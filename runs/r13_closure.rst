@@ -268,11 +268,20 @@ frozen, goals, placement, routing, LVS, slack, clocks and electrical), before
 the bench patch of revision B landed. Frozen (5 of 5), equivalence, slack,
 clocks, electrical, routing and LVS pass, and the goals pass on the outline,
 ``cells_added`` 21 and ``cells_moved`` 0; the two bench goals had no figure,
-since the bench was left out, so the run reads SIGNOFF FAIL on goals. No bench patch of
-revision B exists yet, so neither ECO level has a bench, coverage or
-mutant result of revision B, and the patched bench's checks of the 14-cycle
-bound with dumps held and of full-rate same-word updates on revision B are
-not run.
+since the bench was left out, so the run reads SIGNOFF FAIL on goals.
+
+The bench of revision B is a patch in ``eco/`` (``bench.patch``): the model
+clears each word that a dump sends, dump records need more than four
+credits, ``ID`` reads 0x5AA0_0140, and three tests ride on the three
+``random`` runs (``+then=eco_dumps``, ``eco_held``, ``eco_reset``), since
+the sign-off allows twelve runs. ``signoff run --only lock,design,bench`` on
+the ECO RTL passes at the top (16 of 16; ``groups_per_cycle`` 1.0,
+``window_latency_cycles`` 12, ``eco_held``: record 21 of the last window at
+edge 75), and every run passes at the bank, whose check then fails only on
+its pending row, removed since. Revision A fails the patched bench in all
+three new tests, and ``eco_held`` fails with window credits returned at
+e+9. Coverage and mutants of revision B are not run, B3 has no test, and no
+full sign-off of either ECO level has run with the patch.
 
 Dev build
 ---------

@@ -25,8 +25,8 @@ commit `32f9159`.
 
 | Target | Limit | Revision A | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Groups per cycle, back-to-back same-word updates included | at least 1.0 | 1.0 | not run (no bench patch yet) | r13 |
-| Closing flit to first window record | at most 14 cycles | 12 | not run | r13 |
+| Groups per cycle, back-to-back same-word updates included | at least 1.0 | 1.0 | 1.0 (bench check of the ECO RTL) | r13 |
+| Closing flit to first window record | at most 14 cycles | 12 | 12, with dump records held (bench check of the ECO RTL) | r13 |
 | Setup at SS, routed and extracted (sign-off) | WNS at least 0 | front +35.3, bank +2.3, top +17.2 ps | bank +2.3 ps; top +11.9 ps (repair stage) | r13 |
 | Hold at FF, routed and extracted (sign-off), both modes | WNS at least 0 | front +7.0, bank +7.3, top +7.2 ps | bank +7.3 ps; top +7.2 ps (repair stage) | r13 |
 | Flat timing of the whole design, both modes | WNS at least 0 | setup +6.3 ps at SS, hold +6.2 ps at FF; level means within 27.8 ps | not run | r13 |
@@ -36,8 +36,8 @@ commit `32f9159`.
 | Cells added or moved by an ECO | at most 300 per level | | bank 1 added, 1 removed, 0 moved; top 21 added, 9 removed, 0 moved | r13 |
 | SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.2% | | r13 |
 | Placed cells | about 104,000 | 101,344 routed (front 39,315, 4 x 13,382 bank, top 8,501) | top +12 | r13 |
-| Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass; mutants top 27 of 30, bank 30 of 30 | bench patch not written | r13 |
-| Sign-off at every level | SIGNOFF PASS | bank PASS, front PASS, top OPEN on its static drop alone, a `tool:` row | bank FAIL on the bench alone (no bench patch); top run in part | r13 |
+| Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass; mutants top 27 of 30, bank 30 of 30 | bench passes; coverage and mutants not run | r13 |
+| Sign-off at every level | SIGNOFF PASS | bank PASS, front PASS, top OPEN on its static drop alone, a `tool:` row | bank FAIL on the bench, before the bench patch; top run in part | r13 |
 
 The design is not signed off. In the dev build of r13 the bank and the front
 pass their whole sign-off, and the top gives SIGNOFF OPEN: every check passes but the static drop (setup +17.2 ps at SS, hold +7.2 ps at FF, port skew 33.3 ps, no DRC). Flat timing
@@ -47,8 +47,9 @@ where the requirements take 2.5 mW, and the project's own drop check
 (`make ir-drop`), with the specification's SRAM power, reads 1.76% and
 stands in for it. Revision B has its specification,
 review, RTL patches and ECO stage; the bank's ECO is built and passes every
-layout, timing, equivalence and frozen check, and its bench fails because
-the bench patch of revision B is not written yet; the top's ECO is built
+layout, timing, equivalence and frozen check, and its bench failed
+because that run came before the bench patch of revision B, which passes
+on the ECO RTL of both levels; the top's ECO is built
 (21 cells added, 9 removed, none moved) and its sign-off has run only in
 part. No release run of these commits has been made;
 the last, of r12, predates them. `signoff/pending` lists every known miss
