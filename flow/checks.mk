@@ -4,16 +4,31 @@ CHECKS := $(BUILD)/checks
 FLAT_TOP ?= saa
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
+# FLAT_REVISION=eco times the ECO revision (the ECO top and bank, the shared front)
+FLAT_REVISION ?= base
+flat_name = $(FLAT_TOP)$(if $(filter base,$(FLAT_REVISION)),,_$(FLAT_REVISION))
 
-.PHONY: checks flat-timing xcheck $(addprefix scan-flush-,$(LEVELS)) $(addprefix vt-share-,$(LEVELS))
-checks: $(addprefix scan-flush-,$(LEVELS)) $(addprefix vt-share-,$(LEVELS)) flat-timing xcheck ir-drop
+# The ECO revision's build folders: the ECO top and bank
+ECO_CHECK_LEVELS := saa_bank_eco saa_eco
+CHECK_LEVELS := $(LEVELS) $(ECO_CHECK_LEVELS)
+
+.PHONY: checks checks-eco flat-timing flat-timing-eco xcheck
+.PHONY: $(addprefix scan-flush-,$(CHECK_LEVELS)) $(addprefix vt-share-,$(CHECK_LEVELS))
+checks: $(addprefix scan-flush-,$(LEVELS)) $(addprefix vt-share-,$(LEVELS)) flat-timing xcheck ir-drop checks-eco
+
+# The same checks on the ECO revision (the four-state check reads the base RTL only)
+checks-eco: $(addprefix scan-flush-,$(ECO_CHECK_LEVELS)) $(addprefix vt-share-,$(ECO_CHECK_LEVELS)) \
+	flat-timing-eco $(addprefix ir-drop-,$(ECO_CHECK_LEVELS))
+
+flat-timing-eco:
+	$(MAKE) flat-timing FLAT_REVISION=eco
 
 # The checks read what the flow has left under build/ and depend on no flow
 # target, so that running one never starts a rebuild.
-$(addprefix scan-flush-,$(LEVELS)): scan-flush-%:
+$(addprefix scan-flush-,$(CHECK_LEVELS)): scan-flush-%:
 	BUILD=$(BUILD) scripts/scan_flush.sh $*
 
-$(addprefix vt-share-,$(LEVELS)): vt-share-%:
+$(addprefix vt-share-,$(CHECK_LEVELS)): vt-share-%:
 	LEVEL=$* BUILD=$(BUILD) openroad -no_init -exit -threads 1 scripts/vt_share.tcl
 
 # One sta session for each mode and corner, then one summary line from each.
@@ -23,17 +38,17 @@ flat-timing:
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    log=$(CHECKS)/flat_timing/$(FLAT_TOP)_$${mode}_$$corner.log; \
-	    FLAT_TOP=$(FLAT_TOP) FLAT_MODE=$$mode FLAT_CORNER=$$corner BUILD=$(BUILD) FLAT_OUT=$(CHECKS)/flat_timing \
+	    log=$(CHECKS)/flat_timing/$(flat_name)_$${mode}_$$corner.log; \
+	    FLAT_TOP=$(FLAT_TOP) FLAT_REVISION=$(FLAT_REVISION) FLAT_MODE=$$mode FLAT_CORNER=$$corner BUILD=$(BUILD) FLAT_OUT=$(CHECKS)/flat_timing \
 	      SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
 	      sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	    grep '^flat_timing' $$log || true; \
 	  done; \
 	done; \
-	echo "flat-timing: summary of $(FLAT_TOP)"; \
+	echo "flat-timing: summary of $(flat_name)"; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    summary=$(CHECKS)/flat_timing/$(FLAT_TOP)_$${mode}_$$corner.summary; \
+	    summary=$(CHECKS)/flat_timing/$(flat_name)_$${mode}_$$corner.summary; \
 	    if grep -Eqs '^flat_timing [a-z_]+ [a-z]+ [a-z]+ setup_wns_ps -?[0-9.]+ setup_tns_ps -?[0-9.]+ hold_wns_ps -?[0-9.]+ hold_tns_ps -?[0-9.]+ arrival_spread_ps [0-9.]+ unannotated [0-9]+$$' $$summary; then \
 	      cat $$summary; \
 	    else \

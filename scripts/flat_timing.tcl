@@ -5,10 +5,23 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set out_dir [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "$build_dir/checks/flat_timing"}]
+# FLAT_REVISION=eco reads the ECO revision: the routed ECO databases of the
+# top and the bank, with the front that both revisions share.
+set revision [expr {[info exists ::env(FLAT_REVISION)] ? $::env(FLAT_REVISION) : "base"}]
+set folders [dict get {
+  base {saa saa saa_front saa_front saa_bank saa_bank}
+  eco {saa saa_eco saa_front saa_front saa_bank saa_bank_eco}
+} $revision]
+proc folder {level} {
+  return $::build_dir/[dict get $::folders $level]
+}
 set session ${top}_${mode}_$corner
+if {$revision ne "base"} {
+  set session ${top}_${revision}_${mode}_$corner
+}
 file mkdir $out_dir
 file delete -force $out_dir/$session.summary
-puts "flat_timing: $top in mode $mode at the $corner corner"
+puts "flat_timing: $top ($revision revision) in mode $mode at the $corner corner"
 
 # Stop the session with a failure that the make loop can see
 proc fail {message} {
@@ -20,8 +33,8 @@ proc fail {message} {
 set levels [dict get {saa {saa_front saa_bank saa} saa_front saa_front saa_bank saa_bank} $top]
 foreach level $levels {
   foreach kind {v spef} {
-    if {![file exists $build_dir/$level/6_final.$kind]} {
-      fail "$build_dir/$level/6_final.$kind is missing"
+    if {![file exists [folder $level]/6_final.$kind]} {
+      fail "[folder $level]/6_final.$kind is missing"
     }
   }
 }
@@ -48,8 +61,8 @@ foreach sram $srams {
 
 # Link the final netlists as one design
 foreach level $levels {
-  read_verilog $build_dir/$level/6_final.v
-  puts "flat_timing: read $build_dir/$level/6_final.v"
+  read_verilog [folder $level]/6_final.v
+  puts "flat_timing: read [folder $level]/6_final.v"
 }
 link_design $top
 
@@ -66,10 +79,10 @@ set instances [concat {""} {*}[dict values $copies]]
 
 # Read the top's parasitics, then those of each partition copy under its instance
 proc read_parasitics {} {
-  read_spef $::build_dir/$::top/6_final.spef
+  read_spef [folder $::top]/6_final.spef
   dict for {level names} $::copies {
     foreach name $names {
-      read_spef -path $name $::build_dir/$level/6_final.spef
+      read_spef -path $name [folder $level]/6_final.spef
     }
   }
 }
@@ -289,7 +302,7 @@ if {[llength $instances] > 1} {
   }
 }
 
-set summary "flat_timing $top $mode $corner [join $figures { }] unannotated $unannotated"
+set summary "flat_timing [expr {$revision eq "base" ? $top : "${top}_$revision"}] $mode $corner [join $figures { }] unannotated $unannotated"
 set file [open $out_dir/$session.summary w]
 puts $file $summary
 close $file

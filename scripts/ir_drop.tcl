@@ -38,11 +38,19 @@ foreach limits [glob signoff/*.limits.toml] {
     }
   }
 }
-foreach line [read_lines signoff/$level.limits.toml] {
+# The level's limits file is the one that its configuration includes, so
+# that an ECO configuration takes its base's limits.
+foreach line [read_lines signoff/$level.toml] {
+  regexp {^\s*include\s*=\s*"([^"]+)"} $line -> limits_file
+}
+if {![info exists limits_file]} {
+  fail "signoff/$level.toml includes no limits file"
+}
+foreach line [read_lines $limits_file] {
   regexp {^\s*ir_drop_pct\s*=\s*([0-9.]+)} $line -> limit_pct
 }
 if {![info exists limit_pct]} {
-  fail "signoff/$level.limits.toml gives no ir_drop_pct"
+  fail "$limits_file gives no ir_drop_pct"
 }
 if {[dict size $macro_mw] == 0} {
   fail "no limits file gives a macro power"
@@ -189,7 +197,13 @@ foreach inst [$block getInsts] {
     set group srams
   } elseif {[[$inst getMaster] isBlock]} {
     if {![dict exists $partition_power $master]} {
-      dict set partition_power $master [partition_watts $master]
+      # An ECO top takes each partition's power from that partition's ECO
+      # configuration where it has one (the bank), else from the base's.
+      set config $master
+      if {[string match *_eco $level] && [file exists signoff/${master}_eco.toml]} {
+        set config ${master}_eco
+      }
+      dict set partition_power $master [partition_watts $config]
     }
     set watts [dict get $partition_power $master]
     set group partitions

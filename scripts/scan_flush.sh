@@ -5,9 +5,19 @@ set -euo pipefail
 
 level=${1:-}
 case "$level" in
-  saa|saa_front|saa_bank) ;;
-  *) echo "usage: scripts/scan_flush.sh saa|saa_front|saa_bank"; exit 2 ;;
+  saa|saa_front|saa_bank|saa_eco|saa_bank_eco) ;;
+  *) echo "usage: scripts/scan_flush.sh saa|saa_front|saa_bank|saa_eco|saa_bank_eco"; exit 2 ;;
 esac
+
+# An ECO level is its design's ECO revision: the ECO top and bank build
+# folders, with the front that both revisions share.
+design=${level%_eco}
+top_dir=saa
+bank_dir=saa_bank
+if [ "$design" != "$level" ]; then
+  top_dir=saa_eco
+  bank_dir=saa_bank_eco
+fi
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
 cd "$repo"
@@ -84,7 +94,7 @@ add_chains() {
   awk -v first="$first" '!/^#/ { print $1 + first, $3, ($4 == "yes") }' "$table" >> "$work/chains.txt"
 }
 
-case $level in
+case $design in
   saa_front)
     chains=$front_chains
     netlists=$(netlist_of saa_front) || exit 1
@@ -93,28 +103,28 @@ case $level in
     ;;
   saa_bank)
     chains=$bank_chains
-    netlists=$(netlist_of saa_bank) || exit 1
-    check_ports saa_bank "$netlists" "$chains"
-    add_chains saa_bank 0 "$chains"
+    netlists=$(netlist_of $bank_dir) || exit 1
+    check_ports $bank_dir "$netlists" "$chains"
+    add_chains $bank_dir 0 "$chains"
     ;;
   saa)
     # Simulate the partitions' own netlists inside the top, so that every
     # chain is flushed from the top's pins, the pass-through wiring included.
     chains=$top_chains
-    top_netlist=$(netlist_of saa) || exit 1
+    top_netlist=$(netlist_of $top_dir) || exit 1
     front_netlist=$(netlist_of saa_front) || exit 1
-    bank_netlist=$(netlist_of saa_bank) || exit 1
+    bank_netlist=$(netlist_of $bank_dir) || exit 1
     netlists="$top_netlist $front_netlist $bank_netlist"
-    check_ports saa "$top_netlist" "$chains"
+    check_ports $top_dir "$top_netlist" "$chains"
     check_ports saa_front "$front_netlist" "$front_chains"
-    check_ports saa_bank "$bank_netlist" "$bank_chains"
+    check_ports $bank_dir "$bank_netlist" "$bank_chains"
     add_chains saa_front 0 "$front_chains"
     for ((bank = 0; bank < banks; bank++)); do
-      add_chains saa_bank $((front_chains + bank * bank_chains)) "$bank_chains"
+      add_chains $bank_dir $((front_chains + bank * bank_chains)) "$bank_chains"
     done
 
     # The top's own table already carries the top's chain numbers
-    add_chains saa 0 $((top_core_chains + top_reg_chains))
+    add_chains $top_dir 0 $((top_core_chains + top_reg_chains))
     ;;
 esac
 echo "scan_flush: $level has $chains chains"
@@ -151,7 +161,7 @@ done > "$work/clock_gates.v"
 echo "scan_flush: compiling $netlists with Icarus Verilog"
 # shellcheck disable=SC2086
 if ! iverilog -g2012 -o "$work/scan.vvp" -s scan_flush_tb \
-    -Pscan_flush_tb.LEVEL=\""$level"\" -Pscan_flush_tb.CHAINS="$chains" \
+    -Pscan_flush_tb.LEVEL=\""$design"\" -Pscan_flush_tb.CHAINS="$chains" \
     -Pscan_flush_tb.CHAIN_FILE=\""$work/chains.txt"\" \
     "$work/cells.v" "$work/clock_gates.v" tests/scan/asap7_icg.v models/fakeregfile_*.v \
     $netlists tests/scan/scan_flush_tb.sv > "$work/compile.log" 2>&1; then
