@@ -16,22 +16,28 @@ include flow/eco_rtl.mk
 include flow/eco_pnr.mk
 include flow/handoff.mk
 
-# Continuous integration: function checks of every level, the front through
-# placement with its floorplan check, and the early constraint check of every
-# level
+# Continuous integration: function checks of every level and the revision B
+# bench of both ECO levels, side by side; the front through placement with its
+# floorplan check; and the early constraint check of every level
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_ECO_FUNCTION := lock,design,bench
+CI_ECO_LEVELS := saa_bank_eco saa_eco
+CI_CORES := 3
 
 .PHONY: test test-function test-flow test-early
+.PHONY: $(addprefix test-function-,$(LEVELS) $(CI_ECO_LEVELS))
 test: test-function test-flow test-early
 
-test-function:
-	@status=0; \
-	for level in $(LEVELS); do \
-	  echo "test: signoff --only $(CI_FUNCTION) on $$level"; \
-	  signoff run signoff/$$level.toml --only $(CI_FUNCTION) --out $(CI_OUT)/$$level || status=1; \
-	done; \
-	exit $$status
+test-function: $(addprefix test-function-,$(LEVELS) $(CI_ECO_LEVELS))
+
+$(addprefix test-function-,$(LEVELS)): test-function-%:
+	@echo "test: signoff --only $(CI_FUNCTION) on $*"
+	signoff run signoff/$*.toml -j $(CI_CORES) --only $(CI_FUNCTION) --out $(CI_OUT)/$*
+
+$(addprefix test-function-,$(CI_ECO_LEVELS)): test-function-%: eco-rtl
+	@echo "test: signoff --only $(CI_ECO_FUNCTION) on $*"
+	signoff run signoff/$*.toml -j $(CI_CORES) --only $(CI_ECO_FUNCTION) --out $(CI_OUT)/$*
 
 test-flow: place-saa_front
 	$(MAKE) check-floorplan-saa_front

@@ -1,0 +1,101 @@
+#!/bin/bash
+# Stage-by-stage comparison of two builds
+
+set -uo pipefail
+
+if [ $# -ne 2 ]; then
+  echo "usage: scripts/compare_builds.sh BUILD_A BUILD_B"
+  exit 2
+fi
+first=$1
+second=$2
+
+levels="saa_front saa_bank saa saa_bank_eco saa_eco"
+files="synth/netlist.v 1_floorplan.odb 2_pdn.odb 3_place.odb 4_cts.odb 5_route.odb 5_eco.odb
+  6_final.odb 6_final.v 6_final.spef 6_final.def 6_final.gds"
+
+checksum() {
+  sha256sum "$1" | cut -c1-16
+}
+
+gds_checksum() {
+  python3 - "$1" <<'EOF'
+import hashlib
+import sys
+
+data = bytearray(open(sys.argv[1], "rb").read())
+offset = 0
+while offset + 4 <= len(data):
+    length = int.from_bytes(data[offset:offset + 2], "big")
+    if length < 4:
+        sys.exit(f"compare_builds: {sys.argv[1]} has a GDS record of length {length} at byte {offset}")
+    # Zero the dates of BGNLIB (0x0102) and BGNSTR (0x0502)
+    if data[offset + 2:offset + 4] in (b"\x01\x02", b"\x05\x02"):
+        data[offset + 4:offset + length] = bytes(length - 4)
+    offset += length
+print(hashlib.sha256(data).hexdigest()[:16])
+EOF
+}
+
+# Compare each stage's inputs, then its database
+status=0
+compared=0
+printf "%-13s %-18s %-8s %-17s %-17s %s\n" level file inputs first second result
+for level in $levels; do
+  for file in $files; do
+    a=$first/$level/$file
+    b=$second/$level/$file
+    if [ ! -e "$a" ] && [ ! -e "$b" ]; then
+      continue
+    fi
+    if [ ! -e "$a" ] || [ ! -e "$b" ]; then
+      printf "%-13s %-18s %-8s %-17s %-17s %s\n" "$level" "$file" - \
+        "$([ -e "$a" ] && checksum "$a" || echo missing)" "$([ -e "$b" ] && checksum "$b" || echo missing)" MISSING
+      status=1
+      continue
+    fi
+
+    # The stamp of the stage that writes the file lists its inputs' checksums
+    stage=${file%%.*}
+    case $stage in
+      synth/netlist) stage=synth ;;
+      6_final) stage=6_final ;;
+    esac
+    inputs=-
+    if [ -f "$first/$level/stamps/$stage.list" ] && [ -f "$second/$level/stamps/$stage.list" ]; then
+      if cmp -s "$first/$level/stamps/$stage.list" "$second/$level/stamps/$stage.list"; then
+        inputs=equal
+      else
+        inputs=differ
+        status=1
+      fi
+    fi
+
+    # A GDS carries the time that it was written in its library and structure
+    # records, so those dates are zeroed before the checksum.
+    if [ "${file##*.}" = gds ]; then
+      sum_a=$(gds_checksum "$a")
+      sum_b=$(gds_checksum "$b")
+    else
+      sum_a=$(checksum "$a")
+      sum_b=$(checksum "$b")
+    fi
+    result=equal
+    if [ "$sum_a" != "$sum_b" ]; then
+      result=DIFFERS
+      status=1
+    fi
+    compared=$((compared + 1))
+    printf "%-13s %-18s %-8s %-17s %-17s %s\n" "$level" "$file" "$inputs" "$sum_a" "$sum_b" "$result"
+  done
+done
+
+if [ "$compared" -eq 0 ]; then
+  echo "compare_builds: FAIL, no stage database in either build"
+  exit 1
+fi
+if [ "$status" -ne 0 ]; then
+  echo "compare_builds: FAIL, $compared files compared, and some inputs or databases differ or are missing"
+  exit 1
+fi
+echo "compare_builds: PASS, $compared files compared, every input list and database equal"

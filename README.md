@@ -84,7 +84,7 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the CI test: function checks with coverage and mutants at every level, the front through placement with its floorplan check, and the early constraint check of every level |
+| `make -j6 --output-sync=target test` | the CI test: function checks with coverage and mutants at every level and the revision B bench of both ECO levels, side by side, the front through placement with its floorplan check, and the early constraint check of every level |
 | `make synth` | synthesis of every level into `build/LEVEL/synth/` |
 | `make place` | floorplan, power grid and placement of every level |
 | `make final-LEVEL views-LEVEL` | clock tree, routing, repair on the extracted layout, GDS and hand-off views of a level |
@@ -93,7 +93,8 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make eco-final-LEVEL eco-views-LEVEL` | the ECO stage of the bank or the top on its routed base, GDS and views |
 | `make views` | the hand-off folders of both revisions, `build/handoff/revision_a` and `revision_b`, each with a checksum manifest |
 | `make picture` | the picture of the routed top with its partitions merged |
-| `make checks` | the own scripts on every level |
+| `make checks` | the own scripts on every level of both revisions (`make checks-eco` for revision B alone) |
+| `scripts/compare_builds.sh A B` | stage-by-stage comparison of two build folders: each stage's input list and database checksum |
 | `make check-floorplan-LEVEL` | the floorplan and scan check of a placed level |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level |
 
