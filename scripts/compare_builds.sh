@@ -40,16 +40,17 @@ EOF
 # Compare each stage's inputs, then its database
 status=0
 compared=0
-printf "%-13s %-18s %-8s %-17s %-17s %s\n" level file inputs first second result
+printf "%-13s %-26s %-8s %-17s %-17s %s\n" level file inputs first second result
 for level in $levels; do
-  for file in $files; do
+  views=$( (cd "$first/$level" 2>/dev/null && ls views/* 2>/dev/null; cd "$second/$level" 2>/dev/null && ls views/* 2>/dev/null) | sort -u)
+  for file in $files $views; do
     a=$first/$level/$file
     b=$second/$level/$file
     if [ ! -e "$a" ] && [ ! -e "$b" ]; then
       continue
     fi
     if [ ! -e "$a" ] || [ ! -e "$b" ]; then
-      printf "%-13s %-18s %-8s %-17s %-17s %s\n" "$level" "$file" - \
+      printf "%-13s %-26s %-8s %-17s %-17s %s\n" "$level" "$file" - \
         "$([ -e "$a" ] && checksum "$a" || echo missing)" "$([ -e "$b" ] && checksum "$b" || echo missing)" MISSING
       status=1
       continue
@@ -59,11 +60,16 @@ for level in $levels; do
     stage=${file%%.*}
     case $stage in
       synth/netlist) stage=synth ;;
-      6_final) stage=6_final ;;
+      views/*) stage=views ;;
     esac
+    # GDS and SPEF inputs are listed by their raw checksum, which covers
+    # their dates, and are compared without them as the outputs of the stage
+    # that writes them.
     inputs=-
-    if [ -f "$first/$level/stamps/$stage.list" ] && [ -f "$second/$level/stamps/$stage.list" ]; then
-      if cmp -s "$first/$level/stamps/$stage.list" "$second/$level/stamps/$stage.list"; then
+    list_a=$first/$level/stamps/$stage.list
+    list_b=$second/$level/stamps/$stage.list
+    if [ -f "$list_a" ] && [ -f "$list_b" ]; then
+      if cmp -s <(grep -Ev '\.(gds|spef)$' "$list_a") <(grep -Ev '\.(gds|spef)$' "$list_b"); then
         inputs=equal
       else
         inputs=differ
@@ -73,9 +79,13 @@ for level in $levels; do
 
     # A GDS carries the time that it was written in its library and structure
     # records, so those dates are zeroed before the checksum.
+    # A SPEF names its date in its header, so that line is left out.
     if [ "${file##*.}" = gds ]; then
       sum_a=$(gds_checksum "$a")
       sum_b=$(gds_checksum "$b")
+    elif [ "${file##*.}" = spef ]; then
+      sum_a=$(grep -v '^\*DATE ' "$a" | sha256sum | cut -c1-16)
+      sum_b=$(grep -v '^\*DATE ' "$b" | sha256sum | cut -c1-16)
     else
       sum_a=$(checksum "$a")
       sum_b=$(checksum "$b")
@@ -86,7 +96,7 @@ for level in $levels; do
       status=1
     fi
     compared=$((compared + 1))
-    printf "%-13s %-18s %-8s %-17s %-17s %s\n" "$level" "$file" "$inputs" "$sum_a" "$sum_b" "$result"
+    printf "%-13s %-26s %-8s %-17s %-17s %s\n" "$level" "$file" "$inputs" "$sum_a" "$sum_b" "$result"
   done
 done
 
