@@ -17,8 +17,9 @@
     "timescale": "1ns/1ps",
     "defines": ["SAA_BENCH_PRELOAD"],
     "plusargs": ["+test=workload +seed=1", "+test=flits +seed=2", "+test=power +seed=3", "+test=dumps +seed=4",
-                 "+test=windows +seed=5", "+test=registers +seed=6", "+test=resets +seed=7", "+test=sweep +seed=8",
-                 "+test=random +seed=9", "+test=random +seed=10", "+test=random +seed=11", "+test=saturation +seed=12"]
+                 "+test=windows +seed=5 +then=held_close", "+test=registers +seed=6", "+test=resets +seed=7",
+                 "+test=sweep +seed=8", "+test=random +seed=9", "+test=random +seed=10", "+test=random +seed=11",
+                 "+test=saturation +seed=12"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/saa_model.sv",

@@ -17,9 +17,10 @@
     "timescale": "1ns/1ps",
     "defines": ["SAA_BENCH_PRELOAD"],
     "plusargs": ["+test=workload +seed=1", "+test=flits +seed=2", "+test=power +seed=3", "+test=dumps +seed=4",
-                 "+test=windows +seed=5", "+test=registers +seed=6", "+test=resets +seed=7", "+test=sweep +seed=8",
-                 "+test=random +seed=9 +then=eco_dumps", "+test=random +seed=10 +then=eco_held",
-                 "+test=random +seed=11 +then=eco_reset", "+test=saturation +seed=12"]
+                 "+test=windows +seed=5 +then=held_close", "+test=registers +seed=6", "+test=resets +seed=7",
+                 "+test=sweep +seed=8", "+test=random +seed=9 +then=eco_dumps",
+                 "+test=random +seed=10 +then=eco_held", "+test=random +seed=11 +then=eco_reset",
+                 "+test=saturation +seed=12"]
   },
   "spec": "doc/specification.rst",
   "model": "build/eco/tb/saa_model.sv",

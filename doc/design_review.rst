@@ -253,14 +253,25 @@ says whether that run has been made and passed.
        that a flit that arrives before ``reg_req`` rises counts before. The
        revision A row and a clear have the same fault.
      - minor
-     - The interface now gives the exception for both revisions. A flit
-       behind a held close counts after every word that is dumped or
-       cleared while the close waits, and a close is held only in a window
-       shorter than 128 cycles or when the trace unit returns a credit late.
-     - Not covered. ``eco_dumps`` does not yet request a dump while a close
-       waits with flits of the word behind it, and the bench's model would
-       place those flits before the dump, so the exception has no test in
-       either revision; open
+     - The interface now gives the exception for both revisions. A held
+       closing flit and every flit behind it count after every word that is
+       dumped or cleared while the close waits, and a close is held only in
+       a window shorter than 128 cycles or when the trace unit returns a
+       credit late.
+     - ``+test=windows +seed=5 +then=held_close``: a close ends a window of
+       40 cycles while the trace unit returns no egress credit, and waits
+       with three flits of word 0x14 behind it. A DUMP of that word, written
+       after those flits arrived, sends only the flits that arrived ahead of
+       the close, and the next dump sends the three (with the earlier ones
+       in revision A). A CLEAR of words 0x16 and 0x17 in the same case keeps
+       only the flits behind the close, which the next dump sends. The
+       model gives a dump or clear requested while a close may wait its
+       earliest cut point at that close's own flit. A third case puts the
+       closing flit itself on the dumped word (0x18): the RTL counts it after the
+       dump, so the exception in the interface now names the held closing
+       flit as well as the flits behind it. Passed in the bench check of
+       ``saa`` and ``saa_eco`` (lock, design and bench only), not yet in a
+       run record
    * - B4
      - A CLEAR of all 128 words, then a DUMP written as soon as ``reg_ack``
        is seen low. The DUMP reaches the core a few tens of cycles later,

@@ -335,11 +335,11 @@ a count in one cycle
 register access and core reset          see Resets
 ======================================  =====================================
 
-The row for a dump or clear has one exception. A flit that waits in the input
-queue behind a held close counts after every word that is dumped or cleared
-while the close waits, even when it arrived before ``reg_req`` rose. A close
-is held only when it ends a window shorter than 128 cycles, or when the
-trace unit returns a credit later than Windows allows.
+The row for a dump or clear has one exception. A held closing flit, and every
+flit that waits in the input queue behind it, count after every word that is
+dumped or cleared while the close waits, even when they arrived before
+``reg_req`` rose. A close is held only when it ends a window shorter than 128
+cycles, or when the trace unit returns a credit later than Windows allows.
 
 Resets
 ------

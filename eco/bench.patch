@@ -1,4 +1,4 @@
-Revision B bench: read-and-clear dumps, four egress credits kept for window records, ID 0x5AA0_0140, and the tests eco_dumps, eco_held and eco_reset
+Revision B bench: read-and-clear dumps in the model and in the expectations of held_close, four egress credits kept for window records, ID 0x5AA0_0140, and the tests eco_dumps, eco_held and eco_reset
 
 --- a/tb/saa_model.sv
 +++ b/tb/saa_model.sv
@@ -11,7 +11,18 @@ Revision B bench: read-and-clear dumps, four egress credits kept for window reco
    localparam logic [31:0] RANGE_RESET = 32'h0000_7F00;
    localparam logic [31:0] RANGE_BITS = 32'h0000_7F7F;
    localparam logic [31:0] STATUS_CORE_RESET = 32'h1;
-@@ -575,6 +575,7 @@
+@@ -43,8 +43,8 @@
+   localparam logic [31:0] COMMAND_DUMP = 32'h1;
+   localparam logic [31:0] COMMAND_CLEAR = 32'h2;
+ 
+-  // revision A dumps leave the word as it is
+-  localparam bit DUMP_CLEARS = 1'b0;
++  // revision B dumps clear each word that they send
++  localparam bit DUMP_CLEARS = 1'b1;
+ 
+   // power states
+   localparam logic [1:0] ON = 2'd0;
+@@ -615,6 +615,7 @@
                if (clear_pending[address]) begin
                  resolve_clear(address, clear_cuts[j]);
                end
@@ -19,7 +30,7 @@ Revision B bench: read-and-clear dumps, four egress credits kept for window reco
                return 1'b1;
              end
            end
-@@ -617,6 +618,20 @@
+@@ -657,6 +658,20 @@
        end
      endfunction
  
@@ -40,6 +51,7 @@ Revision B bench: read-and-clear dumps, four egress credits kept for window reco
      // open dump and clear requests when reg_req rises
      function saa_dump dump_begin(int first, int last);
        saa_dump dump;
+Only in b/tb: saa_model.sv.orig
 --- a/tb/saa_tb.sv
 +++ b/tb/saa_tb.sv
 @@ -2,7 +2,7 @@
@@ -51,7 +63,7 @@ Revision B bench: read-and-clear dumps, four egress credits kept for window reco
  );
    import saa_model::*;
  
-@@ -154,6 +154,14 @@
+@@ -155,6 +155,14 @@
    int trace_delay_min;
    int trace_delay_max;
    int trace_extra;
@@ -66,7 +78,7 @@ Revision B bench: read-and-clear dumps, four egress credits kept for window reco
  
    // dump records counted rather than checked, for resets that race a command
    bit dump_watch;
-@@ -429,6 +437,7 @@
+@@ -430,6 +438,7 @@
      trace_due.delete();
      trace_extra = 0;
      trace_release = 0;
@@ -74,7 +86,7 @@ Revision B bench: read-and-clear dumps, four egress credits kept for window reco
      race_armed = 1'b0;
      next_close_timed = 1'b0;
      record0_edges.delete();
-@@ -488,6 +497,9 @@
+@@ -490,6 +499,9 @@
        return;
      end
      window_record_edge = cycle;
@@ -84,7 +96,7 @@ Revision B bench: read-and-clear dumps, four egress credits kept for window reco
  
      for (int i = 0; i < 3; i++) begin
        domain = 3 * window_record + i;
-@@ -512,6 +524,32 @@
+@@ -514,6 +526,32 @@
      end
    endtask
  
@@ -117,7 +129,7 @@ Revision B bench: read-and-clear dumps, four egress credits kept for window reco
    task automatic watch_dump_record(logic [255:0] record);
      logic [255:0] header;
      header = dump_header(watch_word + watch_next / 16, (watch_next % 16) / 4, watch_next % 4);
-@@ -587,7 +625,14 @@
+@@ -590,7 +628,14 @@
        lowest_egress_credits = egress_credits;
      end
      delay = trace_delay_min + random_below(trace_delay_max - trace_delay_min + 1);
@@ -133,7 +145,7 @@ Revision B bench: read-and-clear dumps, four egress credits kept for window reco
      case (seen_egr_data[255:254])
        2'b01: take_window_record(seen_egr_data);
        2'b10: take_dump_record(seen_egr_data);
-@@ -2504,6 +2549,351 @@
+@@ -2633,6 +2678,290 @@
      check_counts();
    endtask
  
@@ -421,49 +433,13 @@ Revision B bench: read-and-clear dumps, four egress credits kept for window reco
 +    check_counts();
 +  endtask
 +
-+  // run one test by name
-+  task automatic run_test(string name);
-+    case (name)
-+      "workload": begin
-+        watchdog_limit = cycle + 40000;
-+        test_workload();
-+      end
-+      "flits": begin
-+        watchdog_limit = cycle + 30000;
-+        test_flits();
-+      end
-+      "saturation": begin
-+        watchdog_limit = cycle + 160000;
-+        test_saturation();
-+      end
-+      "power": begin
-+        watchdog_limit = cycle + 40000;
-+        test_power();
-+      end
-+      "dumps": begin
-+        watchdog_limit = cycle + 50000;
-+        test_dumps();
-+      end
-+      "windows": begin
-+        watchdog_limit = cycle + 15000;
-+        test_windows();
-+      end
-+      "registers": begin
-+        watchdog_limit = cycle + 110000;
-+        test_registers();
-+      end
-+      "resets": begin
-+        watchdog_limit = cycle + 55000;
-+        test_resets();
-+      end
-+      "sweep": begin
-+        watchdog_limit = cycle + 75000;
-+        test_sweep();
-+      end
-+      "random": begin
-+        watchdog_limit = cycle + 50000;
-+        test_random();
-+      end
+   // run one test by name
+   task automatic run_test(string name);
+     case (name)
+@@ -2680,6 +3009,18 @@
+         watchdog_limit = cycle + 20000;
+         test_held_close();
+       end
 +      "eco_dumps": begin
 +        watchdog_limit = cycle + 120000;
 +        test_eco_dumps();
@@ -476,16 +452,10 @@ Revision B bench: read-and-clear dumps, four egress credits kept for window reco
 +        watchdog_limit = cycle + 60000;
 +        test_eco_reset();
 +      end
-+      default: begin
-+        fail($sformatf("unknown test '%s'", name));
-+      end
-+    endcase
-+  endtask
-+
-   // select and run the test
-   initial begin
-     model = new();
-@@ -2519,6 +2909,13 @@
+       default: begin
+         fail($sformatf("unknown test '%s'", name));
+       end
+@@ -2701,6 +3042,13 @@
      trace_stall = 1'b0;
      trace_release = 0;
      trace_extra = 0;
@@ -499,63 +469,4 @@ Revision B bench: read-and-clear dumps, four egress credits kept for window reco
      sender_on = 1'b0;
      hook = HOOK_NONE;
      race_armed = 1'b0;
-@@ -2557,51 +2954,14 @@
-     void'($value$plusargs("seed=%d", seed));
-     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
-     $display("saa_tb: test %s, seed %0d", test_name, seed);
--    case (test_name)
--      "workload": begin
--        watchdog_limit = 40000;
--        test_workload();
--      end
--      "flits": begin
--        watchdog_limit = 30000;
--        test_flits();
--      end
--      "saturation": begin
--        watchdog_limit = 160000;
--        test_saturation();
--      end
--      "power": begin
--        watchdog_limit = 40000;
--        test_power();
--      end
--      "dumps": begin
--        watchdog_limit = 50000;
--        test_dumps();
--      end
--      "windows": begin
--        watchdog_limit = 15000;
--        test_windows();
--      end
--      "registers": begin
--        watchdog_limit = 110000;
--        test_registers();
--      end
--      "resets": begin
--        watchdog_limit = 55000;
--        test_resets();
--      end
--      "sweep": begin
--        watchdog_limit = 75000;
--        test_sweep();
--      end
--      "random": begin
--        watchdog_limit = 50000;
--        test_random();
--      end
--      default: begin
--        fail($sformatf("unknown test '%s'", test_name));
--      end
--    endcase
-+    run_test(test_name);
-+
-+    // Run a second test after the first when +then names one, so that the revision B tests fit in the twelve
-+    // runs that the sign-off allows.
-+    if ($value$plusargs("then=%s", test_name)) begin
-+      $display("saa_tb: then test %s", test_name);
-+      run_test(test_name);
-+    end
-     if (sustained_measured) begin
-       $display("FIGURE groups_per_cycle %0.4f", groups_per_cycle);
-     end
+Only in b/tb: saa_tb.sv.orig

@@ -43,6 +43,9 @@ package saa_model;
   localparam logic [31:0] COMMAND_DUMP = 32'h1;
   localparam logic [31:0] COMMAND_CLEAR = 32'h2;
 
+  // revision A dumps leave the word as it is
+  localparam bit DUMP_CLEARS = 1'b0;
+
   // power states
   localparam logic [1:0] ON = 2'd0;
   localparam logic [1:0] RETENTION = 2'd1;
@@ -230,6 +233,10 @@ package saa_model;
     int next_clear_id;
     int unresolved_races;
 
+    // closing flit of a close that may be held, and the window that the last such close ends
+    int held_lower;
+    int held_number;
+
     string report;
 
     function new();
@@ -264,6 +271,8 @@ package saa_model;
       open_requests = 0;
       clear_lower.delete();
       unresolved_races = 0;
+      held_lower = -1;
+      held_number = -1;
     endfunction
 
     // Set a word as preloaded into every counter macro. Each bank word is ten macro words, so the
@@ -297,6 +306,17 @@ package saa_model;
       group = flit_group(flit);
       index = flits;
       flits++;
+
+      // A close outside the latency rule, or one that meets a window still being sent, may wait at the head.
+      // The closing flit and the flits behind it then count after every word that a dump or clear takes
+      // meanwhile.
+      if (flit_close(flit) && (!timed || closed.size() != 0)) begin
+        if (held_lower < 0) begin
+          held_lower = index;
+        end
+        held_number = windows_closed;
+      end
+
       if (flit_malformed(flit)) begin
         malformed = saturating_increment(malformed);
       end else if (race != null && group == race.group) begin
@@ -314,6 +334,20 @@ package saa_model;
       if (flit_close(flit)) begin
         close_window(sample_edge, timed);
       end
+    endfunction
+
+    // record 0 of a window shows that its close has left the queue
+    function void window_sent(int number);
+      if (number == held_number) begin
+        held_lower = -1;
+        held_number = -1;
+        fold_all();
+      end
+    endfunction
+
+    // earliest cut point of a dump or clear requested now
+    function int request_lower();
+      return (held_lower >= 0) ? held_lower : flits;
     endfunction
 
     function void count_flit(int index, int group, int domain, logic [1:0] flit_state, logic flit_op, int total,
@@ -450,7 +484,7 @@ package saa_model;
     function void add_update(int index, int address, increments_t increments);
       update_t update;
       int position;
-      if (open_requests == 0 && !clear_pending[address]) begin
+      if (open_requests == 0 && !clear_pending[address] && held_lower < 0) begin
         for (int b = 0; b < BINS; b++) begin
           base[address][b] += longint'(increments[5*b +: 5]);
         end
@@ -465,16 +499,22 @@ package saa_model;
       updates[address].insert(position, update);
     endfunction
 
+    // settle the logged updates of a word, but keep those behind a close that may still be held
     function void fold(int address);
+      update_t kept [$];
       if (clear_pending[address]) begin
         return;
       end
       foreach (updates[address][i]) begin
-        for (int b = 0; b < BINS; b++) begin
-          base[address][b] += longint'(updates[address][i].increments[5*b +: 5]);
+        if (held_lower >= 0 && int'(updates[address][i].index) >= held_lower) begin
+          kept.push_back(updates[address][i]);
+        end else begin
+          for (int b = 0; b < BINS; b++) begin
+            base[address][b] += longint'(updates[address][i].increments[5*b +: 5]);
+          end
         end
       end
-      updates[address].delete();
+      updates[address] = kept;
     endfunction
 
     function void fold_all();
@@ -624,7 +664,7 @@ package saa_model;
       dump.first = first;
       dump.last = last;
       dump.word = first;
-      dump.lower = flits;
+      dump.lower = request_lower();
       dump.record = 0;
       open_requests++;
       return dump;

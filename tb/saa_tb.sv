@@ -91,6 +91,7 @@ module saa_tb #(
   int window_record;
   logic [63:0] window_observed [DOMAINS];
   saa_dump dumps [$];
+  logic [39:0] dumped_word [BINS];
   bit next_close_timed;
 
   // record timing
@@ -461,6 +462,7 @@ module saa_tb #(
     end
     if (window_record == 0) begin
       record0_edges[window.number] = cycle;
+      model.window_sent(window.number);
       window_paced = window_pace_check;
       latency = cycle - window.close_edge;
       if (window.close_edge == last_close_edge) begin
@@ -561,6 +563,7 @@ module saa_tb #(
     end
     dump.record++;
     if (dump.record == 16) begin
+      dumped_word = dump.observed;
       model.report = "";
       if (!model.check_dump_word(dump, dump.observed)) begin
         fail(model.report);
@@ -868,7 +871,7 @@ module saa_tb #(
       end
       HOOK_CLEAR: begin
         clear_request = model.clear_begin();
-        clear_lo = model.flits;
+        clear_lo = model.request_lower();
       end
       HOOK_RACE: begin
         if (!model.race_begin(hook_group, hook_domain)) begin
@@ -2504,6 +2507,185 @@ module saa_tb #(
     check_counts();
   endtask
 
+  // flits of one word that count before a held close (0) and behind it (1)
+  longint word_sums [2][BINS];
+
+  function automatic logic [511:0] counted_flit(int group, int side, bit close = 1'b0);
+    logic [511:0] flit;
+    increments_t increments;
+    flit = random_flit(group, 1 + random_below(SLOTS), close);
+    increments = flit_increments(flit);
+    for (int b = 0; b < BINS; b++) begin
+      word_sums[side][b] += longint'(increments[5*b +: 5]);
+    end
+    return flit;
+  endfunction
+
+  // compare the last dumped word with the flits before the close, behind it, or both
+  task automatic expect_dumped(bit ahead, bit behind, string name);
+    longint expected;
+    for (int b = 0; b < BINS; b++) begin
+      expected = (ahead ? word_sums[0][b] : 0) + (behind ? word_sums[1][b] : 0);
+      if (longint'(dumped_word[b]) != expected) begin
+        fail($sformatf("%s: bin %0d dumped %0d, expected %0d", name, b, dumped_word[b], expected));
+      end
+    end
+  endtask
+
+  // Close a window of 40 cycles while the trace unit holds the credits of the one before it, so that the close
+  // waits at the head with three flits of the word behind it. The word starts at zero. With own_close the
+  // closing flit is one of the word too, and counts with the flits behind it.
+  task automatic hold_short_window(int word, int other, bit own_close = 1'b0);
+    int held_window;
+    quiesce(3000);
+    for (int b = 0; b < BINS; b++) begin
+      word_sums[0][b] = 0;
+      word_sums[1][b] = 0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      script.push_back(counted_flit(word, 0));
+    end
+    wait_script(100);
+    wait_cycles(20);
+
+    trace_stall = 1'b1;
+    close_now(other);
+    wait_cycles(40);
+    if (own_close) begin
+      script.push_back(counted_flit(word, 1, 1'b1));
+    end else begin
+      script.push_back(random_flit(other + 1, random_below(SLOTS + 1), 1'b1));
+    end
+    for (int i = 0; i < 3; i++) begin
+      script.push_back(counted_flit(word, 1));
+      script.push_back(random_flit(other + 2, random_below(SLOTS + 1), 1'b0));
+    end
+    wait_script(100);
+    wait_egress_empty();
+
+    // check that the close waits and holds back the credits of the flits behind it
+    held_window = model.windows_closed - 1;
+    if (record0_edges.exists(held_window) || saa_credits != TOGGLE_CREDITS - 7) begin
+      fail($sformatf("the close of window %0d did not wait: %0d toggle credits held by the sender", held_window,
+                     saa_credits));
+    end
+    $display("[%0d] close of window %0d waits with six flits behind it, three of word 0x%02x", cycle, held_window,
+             word);
+  endtask
+
+  // end the egress stall once the operation has had its slot, and check that the close waited until then
+  task automatic release_held_close_after(int edges);
+    int held_window;
+    held_window = model.windows_closed - 1;
+    wait_cycles(edges);
+    if (record0_edges.exists(held_window)) begin
+      fail($sformatf("window %0d was sent before the trace unit returned its credits", held_window));
+    end
+    trace_stall = 1'b0;
+  endtask
+
+  task automatic test_held_close();
+    int word;
+    int other;
+    step("power-up");
+    power_up();
+    word = 20;
+    other = 40;
+
+    step("dump of a word while a close waits with flits of the word behind it");
+    hold_short_window(word, other);
+    start_dump(word, word);
+    release_held_close_after(60);
+    wait_dumps(4000);
+    expect_dumped(1'b1, 1'b0, "dump while the close waited");
+    quiesce(3000);
+
+    step("the next dump has the flits that waited behind the close");
+    dump_words(word, word, 2000);
+    expect_dumped(!DUMP_CLEARS, 1'b1, "dump after the close left");
+
+    step("dump of a word whose own flit closes the held window");
+    word = 24;
+    hold_short_window(word, other, 1'b1);
+    start_dump(word, word);
+    release_held_close_after(60);
+    wait_dumps(4000);
+    expect_dumped(1'b1, 1'b0, "dump while the word's own close waited");
+    quiesce(3000);
+    dump_words(word, word, 2000);
+    expect_dumped(!DUMP_CLEARS, 1'b1, "dump after the word's own close left");
+
+    step("clear of the word and its neighbour while a close waits with flits of the word behind it");
+    word = 22;
+    hold_short_window(word, other);
+    start_clear(word, word + 1);
+    finish_clear(word, word + 1, 100);
+    release_held_close_after(40);
+    quiesce(3000);
+
+    step("the cleared word keeps only the flits that waited behind the close");
+    dump_words(word, word, 2000);
+    expect_dumped(1'b0, 1'b1, "dump after the clear");
+    dump_words(word, word + 1, 4000);
+    dump_words(word, word, 2000);
+    expect_dumped(1'b0, !DUMP_CLEARS, "second dump after the clear");
+    dump_words(0, WORDS - 1, 20000);
+    check_counts();
+  endtask
+
+  // run one test by name
+  task automatic run_test(string name);
+    case (name)
+      "workload": begin
+        watchdog_limit = cycle + 40000;
+        test_workload();
+      end
+      "flits": begin
+        watchdog_limit = cycle + 30000;
+        test_flits();
+      end
+      "saturation": begin
+        watchdog_limit = cycle + 160000;
+        test_saturation();
+      end
+      "power": begin
+        watchdog_limit = cycle + 40000;
+        test_power();
+      end
+      "dumps": begin
+        watchdog_limit = cycle + 50000;
+        test_dumps();
+      end
+      "windows": begin
+        watchdog_limit = cycle + 15000;
+        test_windows();
+      end
+      "registers": begin
+        watchdog_limit = cycle + 110000;
+        test_registers();
+      end
+      "resets": begin
+        watchdog_limit = cycle + 55000;
+        test_resets();
+      end
+      "sweep": begin
+        watchdog_limit = cycle + 75000;
+        test_sweep();
+      end
+      "random": begin
+        watchdog_limit = cycle + 50000;
+        test_random();
+      end
+      "held_close": begin
+        watchdog_limit = cycle + 20000;
+        test_held_close();
+      end
+      default: begin
+        fail($sformatf("unknown test '%s'", name));
+      end
+    endcase
+  endtask
+
   // select and run the test
   initial begin
     model = new();
@@ -2557,51 +2739,14 @@ module saa_tb #(
     void'($value$plusargs("seed=%d", seed));
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
     $display("saa_tb: test %s, seed %0d", test_name, seed);
-    case (test_name)
-      "workload": begin
-        watchdog_limit = 40000;
-        test_workload();
-      end
-      "flits": begin
-        watchdog_limit = 30000;
-        test_flits();
-      end
-      "saturation": begin
-        watchdog_limit = 160000;
-        test_saturation();
-      end
-      "power": begin
-        watchdog_limit = 40000;
-        test_power();
-      end
-      "dumps": begin
-        watchdog_limit = 50000;
-        test_dumps();
-      end
-      "windows": begin
-        watchdog_limit = 15000;
-        test_windows();
-      end
-      "registers": begin
-        watchdog_limit = 110000;
-        test_registers();
-      end
-      "resets": begin
-        watchdog_limit = 55000;
-        test_resets();
-      end
-      "sweep": begin
-        watchdog_limit = 75000;
-        test_sweep();
-      end
-      "random": begin
-        watchdog_limit = 50000;
-        test_random();
-      end
-      default: begin
-        fail($sformatf("unknown test '%s'", test_name));
-      end
-    endcase
+    run_test(test_name);
+
+    // Run a second test after the first when +then names one, so that more tests fit in the twelve runs that the
+    // sign-off allows.
+    if ($value$plusargs("then=%s", test_name)) begin
+      $display("saa_tb: then test %s", test_name);
+      run_test(test_name);
+    end
     if (sustained_measured) begin
       $display("FIGURE groups_per_cycle %0.4f", groups_per_cycle);
     end
