@@ -1,4 +1,4 @@
-Revision B bench: read-and-clear dumps in the model and in the expectations of held_close, four egress credits kept for window records, ID 0x5AA0_0140, and the tests eco_dumps, eco_held and eco_reset
+Revision B bench: read-and-clear dumps in the model and in the expectations of held_close and of the saturation run, which preloads its words again after each dump, four egress credits kept for window records, ID 0x5AA0_0140, and the tests eco_dumps, eco_held and eco_reset
 
 --- a/tb/saa_model.sv
 +++ b/tb/saa_model.sv
@@ -51,7 +51,6 @@ Revision B bench: read-and-clear dumps in the model and in the expectations of h
      // open dump and clear requests when reg_req rises
      function saa_dump dump_begin(int first, int last);
        saa_dump dump;
-Only in b/tb: saa_model.sv.orig
 --- a/tb/saa_tb.sv
 +++ b/tb/saa_tb.sv
 @@ -2,7 +2,7 @@
@@ -145,7 +144,117 @@ Only in b/tb: saa_model.sv.orig
      case (seen_egr_data[255:254])
        2'b01: take_window_record(seen_egr_data);
        2'b10: take_dump_record(seen_egr_data);
-@@ -2633,6 +2678,290 @@
+@@ -1422,26 +1467,61 @@
+     endcase
+   endfunction
+ 
++  // preload word first+p with the mask's bits cleared, counted from the foot of counter positions p and p+8
++  task automatic preload_positions(int first, logic [63:0] mask);
++    int offset;
++    for (int p = 0; p < 8; p++) begin
++      offset = (40 * p) % 64;
++      preload_counters(first + p, ~((mask << offset) | (mask >> (64 - offset))));
++    end
++  endtask
++
++  // check that the model holds counter positions p and p+8 of word first+p at a value in every bank
++  task automatic expect_position_counters(int first, longint value);
++    int bin;
++    longint counter;
++    for (int p = 0; p < 8; p++) begin
++      for (int bank = 0; bank < 4; bank++) begin
++        for (int half = 0; half < 2; half++) begin
++          bin = 16 * bank + p + 8 * half;
++          counter = model.base[first + p][bin];
++          foreach (model.updates[first + p][i]) begin
++            counter += longint'(model.updates[first + p][i].increments[5*bin +: 5]);
++          end
++          if (counter > COUNTER_MAX) begin
++            counter = COUNTER_MAX;
++          end
++          if (counter != value) begin
++            fail($sformatf("bench: word 0x%02x bin %0d holds %0d ahead of its dump, not %0d", first + p, bin,
++                           counter, value));
++          end
++        end
++      end
++    end
++  endtask
++
+   // Take eight words near 2^40 - 1 and through saturation. Word first+p is preloaded with the low five
+   // bits of counter positions p and p+8 clear and every other bit of those counters set. The same 64-bit
+   // pattern fills all ten macros of a bank, so the other counters of the word hold other values near the top.
++  // Every dump clears the words, so each step that needs them near the top preloads them again.
+   task automatic saturate_counters(int first);
+-    step("eight counter words preloaded 31 below 2^40 - 1, read back by a dump");
++    step("eight counter words preloaded 31 below 2^40 - 1, read back by a dump that clears them");
+     quiesce(3000);
+-    for (int p = 0; p < 8; p++) begin
+-      preload_counters(first + p, ~(64'h1F << ((40 * p) % 64)));
+-    end
++    preload_positions(first, 64'h1F);
+     dump_words(first, first + 7, 4000);
+ 
+-    step("one update of each word, 15 below 2^40 - 1 with the upper bits full");
++    step("the words preloaded again, one update of each word, 15 below 2^40 - 1 with the upper bits full");
++    preload_positions(first, 64'h1F);
+     for (int p = 0; p < 8; p++) begin
+       script.push_back(position_flit(first + p, p, 16));
+     end
+     wait_script(100);
+     quiesce(3000);
++    expect_position_counters(first, COUNTER_MAX - 15);
+     dump_words(first, first + 7, 4000);
+ 
+-    step("to 2^40 - 1 exactly, saturation, and an add to a saturated counter, forwarded at distance 1, 2 and 3");
++    step("preloaded 15 below 2^40 - 1: to 2^40 - 1 exactly, saturation, and an add to a saturated counter, forwarded at distance 1, 2 and 3");
++    preload_positions(first, 64'h0F);
+     for (int p = 0; p < 2; p++) begin
+       for (int stage = 0; stage < 3; stage++) begin
+         script.push_back(position_flit(first + p, p, stage_increment(p, stage)));
+@@ -1460,16 +1540,29 @@
+     wait_script(100);
+     quiesce(3000);
+ 
+-    step("the same three updates of a word with no update in flight");
++    step("the same three updates of a word with no update in flight, then a dump that sends 2^40 - 1");
+     for (int stage = 0; stage < 3; stage++) begin
+       script.push_back(position_flit(first + 7, 7, stage_increment(7, stage)));
+       wait_script(100);
+       wait_cycles(20);
+     end
+     quiesce(3000);
++    expect_position_counters(first, COUNTER_MAX);
++    dump_words(first, first + 7, 4000);
++
++    step("one update of each word after the dump of its saturated counters, which counts from zero");
++    for (int p = 0; p < 8; p++) begin
++      script.push_back(position_flit(first + p, p, 16));
++    end
++    wait_script(100);
++    quiesce(3000);
++    expect_position_counters(first, 16);
+     dump_words(first, first + 7, 4000);
+ 
+-    step("dump of the saturated words while flits to them arrive at full rate");
++    // Saturate positions p and p+8 alone. A dump record with every counter saturated fits every cut point,
++    // so the counters below the top are what place the cut that the next dump counts from.
++    step("counter positions p and p+8 preloaded to 2^40 - 1, dumped while flits to them arrive at full rate");
++    preload_positions(first, 64'hFF_FFFF << 40);
+     traffic(0, 0, 20, 500);
+     for (int g = 0; g < GROUPS; g++) begin
+       group_allowed[g] = (g >= first && g < first + 8);
+@@ -1480,7 +1573,8 @@
+     quiesce(3000);
+     dump_words(first, first + 7, 4000);
+ 
+-    step("clear of the saturated words, then counting from zero");
++    step("clear of the words preloaded to 2^40 - 1, then counting from zero");
++    preload_positions(first, 64'h0);
+     clear_words(first, first + 7, 200);
+     for (int p = 0; p < 8; p++) begin
+       script.push_back(position_flit(first + p, p, 16));
+@@ -2633,6 +2727,290 @@
      check_counts();
    endtask
  
@@ -436,7 +545,7 @@ Only in b/tb: saa_model.sv.orig
    // run one test by name
    task automatic run_test(string name);
      case (name)
-@@ -2680,6 +3009,18 @@
+@@ -2680,6 +3058,18 @@
          watchdog_limit = cycle + 20000;
          test_held_close();
        end
@@ -455,7 +564,7 @@ Only in b/tb: saa_model.sv.orig
        default: begin
          fail($sformatf("unknown test '%s'", name));
        end
-@@ -2701,6 +3042,13 @@
+@@ -2701,6 +3091,13 @@
      trace_stall = 1'b0;
      trace_release = 0;
      trace_extra = 0;
@@ -469,4 +578,3 @@ Only in b/tb: saa_model.sv.orig
      sender_on = 1'b0;
      hook = HOOK_NONE;
      race_armed = 1'b0;
-Only in b/tb: saa_tb.sv.orig
