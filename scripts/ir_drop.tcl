@@ -229,9 +229,10 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 
 # Feed the top at the bump points of the integration notes. Each point is a
 # source square as wide as the M9 strap under it. A partition is fed at its
-# own supply pins.
+# own supply pins. An ECO level is fed as its base level is.
+set design [regsub {_eco$} $level {}]
 set sources [dict create VDD {} VSS {}]
-if {$level eq "saa"} {
+if {$design eq "saa"} {
   set net ""
   foreach line [split [exec python3 scripts/bump_sources.py] \n] {
     regexp {^sources\.(\w+)} $line -> net
@@ -248,7 +249,7 @@ foreach net_name {VDD VSS} {
   if {$net eq "NULL"} {
     fail "$database has no net $net_name"
   }
-  if {$level ne "saa"} {
+  if {$design ne "saa"} {
     set pins 0
     foreach bterm [$net getBTerms] {
       foreach bpin [$bterm getBPins] {
@@ -302,7 +303,7 @@ set summary {}
 set failed 0
 foreach net_name {VDD VSS} {
   set options [list -net $net_name -voltage_file $out_dir/$level.$net_name.voltage.csv]
-  if {$level eq "saa"} {
+  if {$design eq "saa"} {
     lappend options -vsrc $out_dir/$level.$net_name.vsrc
   }
   puts "ir_drop: analysing $net_name"
