@@ -75,8 +75,12 @@ says whether that run has been made and passed.
        VSS, with 8.0 mW counted for each counter macro where the
        requirements take 2.5 mW (r11, r12); the project's own drop check
        with the specification's SRAM power reads 1.76% and 1.57% on that
-       layout, and the command's figure is a ``tool:`` row (r13); no
-       release run has confirmed it yet; open
+       layout, and the command's figure is a ``tool:`` row (r13); in the
+       release run of ``beaf4c7`` (r14) the command reads 5.38% and 4.81%
+       again, a ``tool:`` row at the top and at its ECO, and the own check
+       reads 1.76% and 1.57% on both tops (on the ECO top with the script
+       as corrected after that run); the command reads the partitions at
+       0.36% (bank) and 0.17% (front); open on the command's figure alone
    * - R6
      - The partitions had no port budgets, so their own sign-off could not
        constrain ``upd_inc`` and the other ports.
@@ -94,8 +98,11 @@ says whether that run has been made and passed.
        register (r12); with views that carry the derates, input slews and
        early arcs, and the reset synchronizer's last stage clocked early,
        flat timing passes in both modes on the dev build of r13 (setup
-       +6.3 ps at SS, hold +6.2 ps at FF); no release run has confirmed it
-       yet; open
+       +6.3 ps at SS, hold +6.2 ps at FF); the release run of ``beaf4c7``
+       (r14) gives the same figures, the partitions' own sign-off passes
+       against their budgets under the release bars, and flat timing of
+       revision B passes too (setup +6.3 ps at SS, hold +6.3 ps at FF);
+       closed
    * - R7
      - A sideband word read at F3 applies to flits captured before it but
        still queued, so a domain switched off loses toggles it made while on.

@@ -45,7 +45,11 @@ Level          Revision A          Revision B
 =============  ==================  =========================================
 
 The front is the same in both revisions, so its files are identical in the
-two folders. The run record of the release gives their checksums.
+two folders. In release 1.0 (run r14) its GDS has the SHA-256 checksum
+``d85e2ee129c73874cbf4ef2580b0f5788280d179472ec380064b3bcdd6938be2`` in both
+manifests, which the run record keeps as ``runs/r14/revision_a.sha256`` and
+``revision_b.sha256``. A GDS written again carries a new date in its
+header, so a rebuild gives another checksum for the same layout.
 
 The constraints call ``at_mean_arrival``, a procedure from the SDC library
 of the ``signoff`` command, which you must source before them. Before a

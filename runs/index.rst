@@ -35,6 +35,11 @@ r13     saa_front   sign-off    +35.3      0         +7.0      0         0      
 r13     saa         sign-off    +28.5      0         +7.2      0         0        76,110
 r13     saa_bank    ECO         +2.3       0         +7.3      0         0        10,868
 r13     saa         ECO         +11.9      0         +7.2      0         0        76,110
+r14     saa_front   release     +35.3      0         +7.0      0         0        11,212
+r14     saa_bank    release     +2.3       0         +7.3      0         0        10,868
+r14     saa         release     +17.2      0         +7.2      0         0        76,110
+r14     saa_bank    ECO rel.    +2.3       0         +7.3      0         0        10,868
+r14     saa         ECO rel.    +17.5      0         +7.2      0         0        76,110
 ======  ==========  ==========  =========  ========  ========  ========  =======  ==========
 
 Synthesis rows give the cell area, the others the core area. The routing row
@@ -47,7 +52,9 @@ global-route row of r11 gives the figures after the global-route repair and
 the detailed router's violations when it stopped. The top's repair row of
 r12 gives its kept round, extracted, with the detailed router's violations
 after it. The ECO rows of r13 give the ECO stage's repair figures,
-extracted, for the bank with its sign-off's hold.
+extracted, for the bank with its sign-off's hold. The r14 rows are the
+release run of ``beaf4c7``, with each level's worst setup over every path
+group of its sign-off.
 
 Records:
 
@@ -64,3 +71,4 @@ Records:
 - r11, the front's queue registers and its sign-off pass, and the top's routing at the banks' edges (r11_front_queue.rst)
 - r12, the top's routing at the partitions' edges, the top routed and through sign-off, the repair stage's choice of round and the release run of ``170a0bb`` (r12_top_route.rst)
 - r13, timing views against flat timing, the early reset stage, repeatable tree stages, the static drop and its own check, the new bench checks, revision B and its ECO stage, and a dev build of every level (r13_closure.rst)
+- r14, the release run of both revisions (release 1.0, commit ``beaf4c7``), its repeatability against the dev build, the ECO stages and the release bars (r14_release.rst)

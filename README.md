@@ -8,52 +8,54 @@ more, and sends window records and counter dumps to the trace unit. It is built
 in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as a top level `saa` with five
 hardened partitions: one front `saa_front` and four counter banks `saa_bank`.
 
-![Placed front partition, bank partition and top level](runs/layout.png)
+![Routed top with its partitions merged](runs/r14/saa_final_merged.png)
 
-The picture shows the placed front strip, one bank with its five mirrored
-SRAM pairs along the north half, and the top with the partitions as
-abstracts (run r02).
+The picture shows the routed top of release 1.0: the front strip on the
+west side, the four banks with their SRAM columns, and the top's two window
+SRAMs on the east edge (run r14).
 
 ## Targets and results
 
 Revision A is the base design. Revision B adds the two ECOs after netlist
 freeze (the specification's section Revision B): the bank's dump becomes
 read-and-clear, the top sends dump records only while more than four egress
-credits remain, and `ID` reads 0x5AA0_0140. The figures of r13 come from a
-dev build of every level with the flow of commit `f651487` and the bench of
-commit `32f9159`.
+credits remain, and `ID` reads 0x5AA0_0140. The front is the same in both
+revisions.
+
+Release 1.0 is commit `beaf4c7`. Its figures below come from run r14, one
+`make signoff` on a clean clone of that commit, whose run record is r14 in `runs/`.
 
 | Target | Limit | Revision A | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Groups per cycle, back-to-back same-word updates included | at least 1.0 | 1.0 | 1.0 (bench check of the ECO RTL) | r13 |
-| Closing flit to first window record | at most 14 cycles | 12 | 12, with dump records held (bench check of the ECO RTL) | r13 |
-| Setup at SS, routed and extracted (sign-off) | WNS at least 0 | front +35.3, bank +2.3, top +17.2 ps | bank +2.3 ps; top +11.9 ps (repair stage) | r13 |
-| Hold at FF, routed and extracted (sign-off), both modes | WNS at least 0 | front +7.0, bank +7.3, top +7.2 ps | bank +7.3 ps; top +7.2 ps (repair stage) | r13 |
-| Flat timing of the whole design, both modes | WNS at least 0 | setup +6.3 ps at SS, hold +6.2 ps at FF; level means within 27.8 ps | not run | r13 |
-| Port skew of the top at SS | at most 50 ps (aim 40 ps) | 33.3 ps | not measured yet | r13 |
-| Static drop, partitions | at most 0.5% | bank 0.36%, front 0.17% | bank 0.36% | r13 |
-| Static drop, top, from the bumps | at most 2.5% | own check 1.76% VDD, 1.57% VSS; the command's figure 5.38% VDD, 4.81% VSS with 8.0 mW counted per counter macro, a `tool:` row | not measured | r13 |
-| Cells added or moved by an ECO | at most 300 per level | | bank 1 added, 1 removed, 0 moved; top 21 added, 9 removed, 0 moved | r13 |
-| SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.2% | | r13 |
-| Placed cells | about 104,000 | 101,344 routed (front 39,315, 4 x 13,382 bank, top 8,501) | top +12 | r13 |
-| Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass; mutants top 27 of 30, bank 30 of 30 | bench passes; coverage and mutants not run | r13 |
-| Sign-off at every level | SIGNOFF PASS | bank PASS, front PASS, top OPEN on its static drop alone, a `tool:` row | bank FAIL on the bench, before the bench patch; top run in part | r13 |
+| Groups per cycle, back-to-back same-word updates included | at least 1.0 | 1.0 | 1.0 | r14 |
+| Closing flit to first window record | at most 14 cycles | 12 | 12, with dump records held | r14 |
+| Setup at SS, routed and extracted (sign-off) | WNS at least 0 | front +35.3, bank +2.3, top +17.2 ps | bank +2.3, top +17.5 ps | r14 |
+| Hold at FF, routed and extracted (sign-off), both modes | WNS at least 0 | front +7.0, bank +7.3, top +7.2 ps | bank +7.3, top +7.2 ps | r14 |
+| Flat timing of the whole design, both modes | WNS at least 0 | setup +6.3 ps at SS, hold +6.2 ps at FF; level means within 27.8 ps | setup +6.3 ps at SS, hold +6.3 ps at FF; level means within 27.8 ps | r14 |
+| Port skew of the top at SS | at most 50 ps (aim 40 ps) | 33.3 ps | 33.3 ps | r14 |
+| Static drop, partitions | at most 0.5% | bank 0.36%, front 0.17% | bank 0.36% | r14 |
+| Static drop, top, from the bumps | at most 2.5% | own check 1.76% VDD, 1.57% VSS; the command's figure 5.38% VDD, 4.81% VSS with 8.0 mW counted per counter macro, a `tool:` row | own check 1.76% VDD, 1.57% VSS (script of `bb5f43a` on the r14 build); the command's figure 5.38%, a `tool:` row | r14 |
+| Cells added or moved by an ECO | at most 300 per level | | bank 1 added, 1 removed, 0 moved; top 21 added, 9 removed, 0 moved | r14 |
+| SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.2% | bank 4.1%, top 4.2% | r14 |
+| Placed cells | about 104,000 | 101,344 routed (front 39,315, 4 x 13,382 bank, top 8,501) | top +12 | r14 |
+| Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass; mutants front 29, bank 30, top 27 of 30 | pass; mutants bank 27, top 26 of 30 (30 and 27 with the bench of `5b2afa0`) | r14 |
+| Scan flush through every chain | every chain | 27 of 27 at the top, 8 of 8 front, 4 of 4 bank | 27 of 27 at the top, 4 of 4 bank | r14 |
+| Sign-off at every level | SIGNOFF PASS | front PASS, bank PASS, top OPEN on its static drop alone, a `tool:` row | bank OPEN on `record` alone; top OPEN on its static drop, `record` and `levels` | r14 |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | front PASS, bank PASS; top not finished when this was written | bank PASS; top not finished when this was written | r14 |
 
-The design is not signed off. In the dev build of r13 the bank and the front
-pass their whole sign-off, and the top gives SIGNOFF OPEN: every check passes but the static drop (setup +17.2 ps at SS, hold +7.2 ps at FF, port skew 33.3 ps, no DRC). Flat timing
-of the whole design passes in both modes at SS and FF. The top's static
-drop stays a `tool:` row: the command counts 8.0 mW for each counter macro,
-where the requirements take 2.5 mW, and the project's own drop check
-(`make ir-drop`), with the specification's SRAM power, reads 1.76% and
-stands in for it. Revision B has its specification,
-review, RTL patches and ECO stage; the bank's ECO is built and passes every
-layout, timing, equivalence and frozen check, and its bench failed
-because that run came before the bench patch of revision B, which passes
-on the ECO RTL of both levels; the top's ECO is built
-(21 cells added, 9 removed, none moved) and its sign-off has run only in
-part. No release run of these commits has been made;
-the last, of r12, predates them. `signoff/pending` lists every known miss
-with its figure and cause.
+Revision A is closed but for one item: the front and the bank give SIGNOFF
+PASS, also under the release bars, and the top gives SIGNOFF OPEN with
+every check passing but the static drop. That drop stays a `tool:` row: the
+command counts 8.0 mW for each counter macro, where the requirements take
+2.5 mW, and the project's own drop check (`make ir-drop`), with the
+specification's SRAM power, reads 1.76% and 1.57% and stands in for it. Flat timing of
+the whole design, the scan flush, the SLVT share and the four-state check
+pass. Revision B is built by scripted ECO stages on the routed bases within
+its cell budget, proved equivalent to its patched RTL and frozen where the
+base is; the ECO bank is open only on its record row, which the run wrote
+afterwards, and the ECO top on its static drop, its record row and the ECO
+bank's open report. `signoff/pending` lists every known miss with its
+figure and cause.
 
 The RTL is frozen at commit `b9c6708`. A later change to `rtl/` must name the
 report, review finding or failing test that calls for it, and the
@@ -66,11 +68,14 @@ nothing in `rtl/`: its RTL is the three patches in `eco/`.
 The project's own scripts cover what the `signoff` command does not: the
 scan shift simulation through every chain (`make scan-flush-LEVEL`), flat
 timing across the hierarchy with the mean clock arrival of every level
-(`make flat-timing`, passing on the dev build of r13), the SLVT share (`make
-vt-share-LEVEL`), the four-state check of the top's control outputs after
-reset (`make xcheck`), the static drop with the specification's SRAM power
-(`make ir-drop`) and the floorplan and scan check (`make
-check-floorplan-LEVEL`). `make checks` runs all but the last. The `signoff`
+(`make flat-timing`), the SLVT share (`make vt-share-LEVEL`), the
+four-state check of the top's control outputs after reset (`make xcheck`),
+the static drop with the specification's SRAM power (`make ir-drop`) and
+the floorplan and scan check (`make check-floorplan-LEVEL`). `make checks`
+runs all but the last on both revisions (`make checks-eco` runs them on
+revision B alone, with the ECO top and bank and the shared front).
+`scripts/compare_builds.sh` compares two build folders stage by stage, for
+the repeatability record of r14. The `signoff`
 command's static drop of the top is a pending `tool:` row, and the own drop
 check stands in for it until the command can take the specification's SRAM
 power; only SIGNOFF PASS from the command signs a level off.
