@@ -257,10 +257,12 @@ or two side by side, after each one's ``make signoff`` run::
     SIGNOFF PASS saa_front: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS saa_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS saa_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL saa (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
 The ECO bank's run came after its ``--record`` run and read that row, with
-its pending row removed. The runs of the top and the ECO top had not
-finished when this record was written.
+its pending row removed. Under the release bars an open item fails, so
+the top fails on its static drop alone, the ``tool:`` row. The run of the
+ECO top had not finished when this record was written.
 
 Misses and what was not checked
 -------------------------------

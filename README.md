@@ -41,7 +41,7 @@ Release 1.0 is commit `beaf4c7`. Its figures below come from run r14, one
 | Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass; mutants front 29, bank 30, top 27 of 30 | pass; mutants bank 27, top 26 of 30 (30 and 27 with the bench of `5b2afa0`) | r14 |
 | Scan flush through every chain | every chain | 27 of 27 at the top, 8 of 8 front, 4 of 4 bank | 27 of 27 at the top, 4 of 4 bank | r14 |
 | Sign-off at every level | SIGNOFF PASS | front PASS, bank PASS, top OPEN on its static drop alone, a `tool:` row | bank OPEN on `record` alone; top OPEN on its static drop, `record` and `levels` | r14 |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | front PASS, bank PASS; top not finished when this was written | bank PASS; top not finished when this was written | r14 |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | front PASS, bank PASS; top FAIL on its static drop alone, the `tool:` row | bank PASS; top not finished when this was written | r14 |
 
 Revision A is closed but for one item: the front and the bank give SIGNOFF
 PASS, also under the release bars, and the top gives SIGNOFF OPEN with
@@ -56,6 +56,13 @@ base is; the ECO bank is open only on its record row, which the run wrote
 afterwards, and the ECO top on its static drop, its record row and the ECO
 bank's open report. `signoff/pending` lists every known miss with its
 figure and cause.
+
+The commits after release 1.0 change no RTL, constraint or flow stage. They
+add the bench test of review row B3 (`held_close`, in both revisions), make
+the revision B bench reach saturation after its clearing dumps, correct the
+own drop check for the ECO top, run the revision B bench in CI, add the
+build comparison script and record r14. Their bench and mutant figures come
+from `signoff run --only` on the RTL, not from a release run.
 
 The RTL is frozen at commit `b9c6708`. A later change to `rtl/` must name the
 report, review finding or failing test that calls for it, and the
