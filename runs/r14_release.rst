@@ -258,11 +258,13 @@ or two side by side, after each one's ``make signoff`` run::
     SIGNOFF PASS saa_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS saa_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF FAIL saa (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL saa_eco (not signed off): 29 passed; failed: ir, record; not applicable: antenna, rebuilt, faults
 
 The ECO bank's run came after its ``--record`` run and read that row, with
 its pending row removed. Under the release bars an open item fails, so
-the top fails on its static drop alone, the ``tool:`` row. The run of the
-ECO top had not finished when this record was written.
+the top fails on its static drop alone, the ``tool:`` row, and the ECO top
+on that row and on its missing record row; its ``levels`` item passes
+there.
 
 Misses and what was not checked
 -------------------------------

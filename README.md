@@ -41,7 +41,7 @@ Release 1.0 is commit `beaf4c7`. Its figures below come from run r14, one
 | Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass; mutants front 29, bank 30, top 27 of 30 | pass; mutants bank 27, top 26 of 30 (30 and 27 with the bench of `5b2afa0`) | r14 |
 | Scan flush through every chain | every chain | 27 of 27 at the top, 8 of 8 front, 4 of 4 bank | 27 of 27 at the top, 4 of 4 bank | r14 |
 | Sign-off at every level | SIGNOFF PASS | front PASS, bank PASS, top OPEN on its static drop alone, a `tool:` row | bank OPEN on `record` alone; top OPEN on its static drop, `record` and `levels` | r14 |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | front PASS, bank PASS; top FAIL on its static drop alone, the `tool:` row | bank PASS; top not finished when this was written | r14 |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | front PASS, bank PASS; top FAIL on its static drop alone, the `tool:` row | bank PASS; top FAIL on its static drop, the `tool:` row, and its missing record row | r14 |
 
 Revision A is closed but for one item: the front and the bank give SIGNOFF
 PASS, also under the release bars, and the top gives SIGNOFF OPEN with
