@@ -1,4 +1,4 @@
-Revision B bench: read-and-clear dumps in the model and in the expectations of held_close and of the saturation run, which preloads its words again after each dump, four egress credits kept for window records, ID 0x5AA0_0140, and the tests eco_dumps, eco_held and eco_reset
+Revision B bench: read-and-clear dumps in the model and in the expectations of held_close and of the saturation run, which preloads its words again after each dump, four egress credits kept for window records, ID 0x5AA0_0140, and the tests eco_dumps, eco_held and eco_reset. A dump record that equals its word at several cut points in a row leaves the word's clear pending over them until its next dump
 
 --- a/tb/saa_model.sv
 +++ b/tb/saa_model.sv
@@ -22,23 +22,95 @@ Revision B bench: read-and-clear dumps in the model and in the expectations of h
  
    // power states
    localparam logic [1:0] ON = 2'd0;
-@@ -615,6 +615,7 @@
+@@ -229,6 +229,8 @@
+     int clear_lo [WORDS];
+     int clear_hi [WORDS];
+     int clear_id [WORDS];
++    bit clear_from_dump [WORDS];
++    int dump_clears_pending;
+     int clear_lower [int];
+     int next_clear_id;
+     int unresolved_races;
+@@ -267,7 +269,9 @@
+         end
+         updates[w].delete();
+         clear_pending[w] = 1'b0;
++        clear_from_dump[w] = 1'b0;
+       end
++      dump_clears_pending = 0;
+       open_requests = 0;
+       clear_lower.delete();
+       unresolved_races = 0;
+@@ -279,6 +283,13 @@
+     // preload repeats every 64 bits of the 640-bit bank word.
+     function void preload(int address, logic [63:0] pattern);
+       logic [639:0] bank_word;
++      // a preload replaces the word, so a dump's clear that is still pending on it no longer counts
++      if (clear_pending[address] && clear_from_dump[address]) begin
++        clear_pending[address] = 1'b0;
++        clear_from_dump[address] = 1'b0;
++        dump_clears_pending--;
++        updates[address].delete();
++      end
+       if (open_requests != 0 || clear_pending[address] || updates[address].size() != 0) begin
+         report = "bench: a counter word was preloaded while a dump or clear could still cut it";
+         return;
+@@ -582,6 +593,7 @@
+       bit same;
+       int last_dump;
+       int last_clear;
++      int last_match;
+       string note;
+       address = dump.word;
+       report = "";
+@@ -612,9 +624,15 @@
+             end
+             if (same) begin
+               dump.lower = dump_cuts[i];
++              last_match = i;
++              while (last_match + 1 < dump_cuts.size() &&
++                     cut_matches(address, observed, dump_sums, last_match + 1, clear_sums, j)) begin
++                last_match++;
++              end
                if (clear_pending[address]) begin
                  resolve_clear(address, clear_cuts[j]);
                end
-+              read_clear(address, dump_cuts[i]);
++              read_clear(address, dump_cuts[i], dump_cuts[last_match]);
                return 1'b1;
              end
            end
-@@ -657,6 +658,20 @@
+@@ -652,11 +670,53 @@
+         base[address][b] = 0;
+       end
+       clear_pending[address] = 1'b0;
++      if (clear_from_dump[address]) begin
++        clear_from_dump[address] = 1'b0;
++        dump_clears_pending--;
++      end
+       if (open_requests == 0) begin
+         fold(address);
        end
      endfunction
  
-+    // A dump clears its word at its cut point. Keep only the updates after the cut, which add to zero.
-+    function void read_clear(int address, int cut);
++    // whether a dumped word equals its value at dump cut point i with the pending clear at clear cut point j
++    function bit cut_matches(int address, logic [39:0] observed [BINS], ref longint dump_sums [$], input int i,
++                             ref longint clear_sums [$], input int j);
++      for (int b = 0; b < BINS; b++) begin
++        if (longint'(observed[b]) != cut_value(address, b, dump_sums, i, clear_sums, j)) begin
++          return 1'b0;
++        end
++      end
++      return 1'b1;
++    endfunction
++
++    // A dump clears its word at its cut point. Keep only the updates after the cut, which add to zero. Where
++    // the record equals the word at several cut points in a row, from lo to hi (every counter saturated at
++    // each), the updates between them may have gone into the record or after the clear: the clear stays
++    // pending over those cut points, as a CLEAR command's does, until the word's next dump settles it.
++    function void read_clear(int address, int lo, int hi);
 +      update_t kept [$];
 +      foreach (updates[address][i]) begin
-+        if (int'(updates[address][i].index) >= cut) begin
++        if (int'(updates[address][i].index) >= lo) begin
 +          kept.push_back(updates[address][i]);
 +        end
 +      end
@@ -46,11 +118,34 @@ Revision B bench: read-and-clear dumps in the model and in the expectations of h
 +      for (int b = 0; b < BINS; b++) begin
 +        base[address][b] = 0;
 +      end
++      if (hi > lo) begin
++        next_clear_id++;
++        clear_pending[address] = 1'b1;
++        clear_from_dump[address] = 1'b1;
++        clear_lo[address] = lo;
++        clear_hi[address] = hi;
++        clear_id[address] = next_clear_id;
++        clear_lower[next_clear_id] = lo;
++        dump_clears_pending++;
++      end
 +    endfunction
 +
      // open dump and clear requests when reg_req rises
      function saa_dump dump_begin(int first, int last);
        saa_dump dump;
+@@ -684,7 +744,11 @@
+     // close a clear: each word was cleared after flit lo and before flit hi, in address order
+     function void clear_end(int id, int first, int last, int lo, int hi);
+       for (int w = first; w <= last; w++) begin
+-        if (clear_pending[w]) begin
++        if (clear_pending[w] && clear_from_dump[w]) begin
++          // the CLEAR comes after the dump, so it zeroes the word whichever cut point the dump took
++          clear_from_dump[w] = 1'b0;
++          dump_clears_pending--;
++        end else if (clear_pending[w]) begin
+           report = "bench: a word was cleared twice before a dump resolved the first clear";
+         end
+         clear_pending[w] = 1'b1;
 --- a/tb/saa_tb.sv
 +++ b/tb/saa_tb.sv
 @@ -2,7 +2,7 @@
@@ -225,8 +320,9 @@ Revision B bench: read-and-clear dumps in the model and in the expectations of h
      end
      quiesce(3000);
 +    expect_position_counters(first, COUNTER_MAX);
-+    dump_words(first, first + 7, 4000);
-+
+     dump_words(first, first + 7, 4000);
+ 
+-    step("dump of the saturated words while flits to them arrive at full rate");
 +    step("one update of each word after the dump of its saturated counters, which counts from zero");
 +    for (int p = 0; p < 8; p++) begin
 +      script.push_back(position_flit(first + p, p, 16));
@@ -234,9 +330,8 @@ Revision B bench: read-and-clear dumps in the model and in the expectations of h
 +    wait_script(100);
 +    quiesce(3000);
 +    expect_position_counters(first, 16);
-     dump_words(first, first + 7, 4000);
- 
--    step("dump of the saturated words while flits to them arrive at full rate");
++    dump_words(first, first + 7, 4000);
++
 +    // Saturate positions p and p+8 alone. A dump record with every counter saturated fits every cut point,
 +    // so the counters below the top are what place the cut that the next dump counts from.
 +    step("counter positions p and p+8 preloaded to 2^40 - 1, dumped while flits to them arrive at full rate");
@@ -254,7 +349,7 @@ Revision B bench: read-and-clear dumps in the model and in the expectations of h
      clear_words(first, first + 7, 200);
      for (int p = 0; p < 8; p++) begin
        script.push_back(position_flit(first + p, p, 16));
-@@ -2633,6 +2727,290 @@
+@@ -2633,6 +2727,310 @@
      check_counts();
    endtask
  
@@ -404,6 +499,26 @@ Revision B bench: read-and-clear dumps in the model and in the expectations of h
 +    dump_words(32, 35, 4000);
 +    dump_words(32, 35, 4000);
 +
++    // A record with every counter saturated equals the word at every cut point of the dump, so the model
++    // leaves the dump's clear pending over those cut points, and the next dump of the word settles it.
++    step("a word with every counter at 2^40 - 1, dumped under full-rate updates of that word, then dumped again");
++    preload_counters(40, '1);
++    traffic(0, 0, 0, 0);
++    allow_only(40);
++    wait_cycles(100);
++    dump_words(40, 40, 4000);
++    if (model.dump_clears_pending != 1) begin
++      fail("bench: the dump of the saturated word fit a single cut point, so no clear was left to settle");
++    end
++    wait_cycles(40);
++    sender_on = 1'b0;
++    quiesce(3000);
++    dump_words(40, 40, 4000);
++    if (model.dump_clears_pending != 0) begin
++      fail("bench: the second dump of the word left the first dump's clear unsettled");
++    end
++    dump_words(40, 40, 4000);
++
 +    step("full dump twice: every word's counters are sent once and then read zero");
 +    traffic(SHORTEST_WINDOW, 5, 20, 300);
 +    wait_cycles(800);
@@ -545,7 +660,7 @@ Revision B bench: read-and-clear dumps in the model and in the expectations of h
    // run one test by name
    task automatic run_test(string name);
      case (name)
-@@ -2680,6 +3058,18 @@
+@@ -2680,6 +3078,18 @@
          watchdog_limit = cycle + 20000;
          test_held_close();
        end
@@ -564,7 +679,7 @@ Revision B bench: read-and-clear dumps in the model and in the expectations of h
        default: begin
          fail($sformatf("unknown test '%s'", name));
        end
-@@ -2701,6 +3091,13 @@
+@@ -2701,6 +3111,13 @@
      trace_stall = 1'b0;
      trace_release = 0;
      trace_extra = 0;
