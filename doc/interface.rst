@@ -290,8 +290,12 @@ Address        Name       Access       Function
 =============  =========  ===========  ======================================
 
 ``STATUS.CORE_RESET`` is set by every core reset and by a register port
-reset, and a write of 1 clears it. ``STATUS.CORE_READY`` is 1 while the core
-is out of reset and its init has finished.
+reset, and a write of 1 clears it. The core reset reaches the register port
+through its reset synchronizer, so a write of 1 that the SAA performs in the
+first three ``reg_clk`` cycles after ``core_rst_n`` rises may leave the bit
+set; clear it after that, or after ``STATUS.CORE_READY`` rises.
+``STATUS.CORE_READY`` is 1 while the core is out of reset and its init has
+finished.
 
 A write to ``COMMAND`` with bit 0 set starts a dump of the counter words from
 ``RANGE`` first to last, in ascending order, and bit 1 is then ignored. A
