@@ -48,6 +48,23 @@ saa_bank_eco,setup_slack_ns,0.002328
 saa_bank_eco,synth_cells,11661
 saa_bank_eco,timed_endpoints,16177
 saa_bank_eco,wire_length_um,116546
+saa_eco,bench_groups_per_cycle,1
+saa_eco,bench_sustained_end_ns,14048
+saa_eco,bench_sustained_start_ns,2048
+saa_eco,bench_window_latency_cycles,12
+saa_eco,cell_area_um2,1260.62
+saa_eco,core_area_um2,76110.5
+saa_eco,die_area_um2,76361.3
+saa_eco,excepted_endpoints,692
+saa_eco,exceptions,15
+saa_eco,hold_slack_ns,0.007152
+saa_eco,max_delays_ns,1
+saa_eco,period_ns,1
+saa_eco,power_mw,368.88
+saa_eco,setup_slack_ns,0.017549
+saa_eco,synth_cells,5944
+saa_eco,timed_endpoints,10619
+saa_eco,wire_length_um,138835
 saa_front,bench_groups_per_cycle,1
 saa_front,bench_sustained_end_ns,14048
 saa_front,bench_sustained_start_ns,2048
