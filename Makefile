@@ -52,31 +52,41 @@ test-early: place-saa_front synth-saa_bank synth-saa
 	done; \
 	exit $$status
 
-# Full sign-off of both revisions: the two partitions to GDS and views side
-# by side; the top and the bank's ECO built while the partitions' sign-off
-# runs; the top's ECO built while the top's and the ECO bank's sign-off runs;
-# the ECO top's sign-off, the hand-off folders and the project's own scripts.
-# A level's run goes to build/signoff/NAME, where the tops' checks of their
-# levels find it. Each build runs at the thread counts that flow/pnr.mk pins.
+# Full sign-off of both revisions, in four phases, so that fewer jobs share the
+# build machine's 47 GB: the two partitions to GDS and views side by side; the
+# partitions' sign-off while the top and the bank's ECO are built; the top's
+# sign-off while the top's ECO is built; then the ECO bank's sign-off and the
+# ECO top's, one after the other, since the ECO top's check of its levels
+# reads the ECO bank's report. Each sign-off runs at most SIGNOFF_CORES tools
+# at once. In the release runs r14 and r15 the third phase also ran the ECO
+# bank's sign-off, with every tool of each run side by side, and the kernel's
+# out-of-memory killer ended one of its jobs in both runs. A level's run goes
+# to build/signoff/NAME, where the tops' checks of their levels find it. Each
+# build runs at the thread counts that flow/pnr.mk pins. SIGNOFF_COMMAND lets
+# a dry run of this recipe print the sign-off commands instead.
+SIGNOFF_CORES ?= 4
+SIGNOFF_COMMAND ?= signoff
+SIGNOFF_RUN = $(SIGNOFF_COMMAND) run -j $(SIGNOFF_CORES)
+
 .PHONY: signoff
 signoff:
 	@status=0; \
 	echo "signoff: building saa_bank and saa_front side by side"; \
 	$(MAKE) -j2 final-saa_bank views-saa_bank final-saa_front views-saa_front || status=1; \
 	echo "signoff: signoff run on saa_bank and saa_front, and building saa and the bank's ECO"; \
-	signoff run signoff/saa_bank.toml > $(BUILD)/signoff_saa_bank.log 2>&1 & bank=$$!; \
-	signoff run signoff/saa_front.toml > $(BUILD)/signoff_saa_front.log 2>&1 & front=$$!; \
+	$(SIGNOFF_RUN) signoff/saa_bank.toml > $(BUILD)/signoff_saa_bank.log 2>&1 & bank=$$!; \
+	$(SIGNOFF_RUN) signoff/saa_front.toml > $(BUILD)/signoff_saa_front.log 2>&1 & front=$$!; \
 	$(MAKE) final-saa views-saa eco-views-saa_bank || status=1; \
 	wait $$bank || status=1; tail -3 $(BUILD)/signoff_saa_bank.log; \
 	wait $$front || status=1; tail -3 $(BUILD)/signoff_saa_front.log; \
-	echo "signoff: signoff run on saa and saa_bank_eco, and building the top's ECO"; \
-	signoff run signoff/saa.toml > $(BUILD)/signoff_saa.log 2>&1 & top=$$!; \
-	signoff run signoff/saa_bank_eco.toml > $(BUILD)/signoff_saa_bank_eco.log 2>&1 & bank_eco=$$!; \
+	echo "signoff: signoff run on saa, and building the top's ECO"; \
+	$(SIGNOFF_RUN) signoff/saa.toml > $(BUILD)/signoff_saa.log 2>&1 & top=$$!; \
 	$(MAKE) eco-views-saa || status=1; \
 	wait $$top || status=1; tail -3 $(BUILD)/signoff_saa.log; \
-	wait $$bank_eco || status=1; tail -3 $(BUILD)/signoff_saa_bank_eco.log; \
-	echo "signoff: signoff run on saa_eco"; \
-	signoff run signoff/saa_eco.toml || status=1; \
+	echo "signoff: signoff run on saa_bank_eco, then on saa_eco"; \
+	$(SIGNOFF_RUN) signoff/saa_bank_eco.toml > $(BUILD)/signoff_saa_bank_eco.log 2>&1 || status=1; \
+	tail -3 $(BUILD)/signoff_saa_bank_eco.log; \
+	$(SIGNOFF_RUN) signoff/saa_eco.toml || status=1; \
 	echo "signoff: hand-off folders and own scripts"; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k checks || status=1; \
