@@ -40,6 +40,11 @@ r14     saa_bank    release     +2.3       0         +7.3      0         0      
 r14     saa         release     +17.2      0         +7.2      0         0        76,110
 r14     saa_bank    ECO rel.    +2.3       0         +7.3      0         0        10,868
 r14     saa         ECO rel.    +17.5      0         +7.2      0         0        76,110
+r15     saa_front   release     +35.3      0         +7.0      0         0        11,212
+r15     saa_bank    release     +2.3       0         +7.3      0         0        10,868
+r15     saa         release     +17.2      0         +7.2      0         0        76,110
+r15     saa_bank    ECO rel.    +2.3       0         +7.3      0         0        10,868
+r15     saa         ECO rel.    +17.5      0         +7.2      0         0        76,110
 ======  ==========  ==========  =========  ========  ========  ========  =======  ==========
 
 Synthesis rows give the cell area, the others the core area. The routing row
@@ -54,7 +59,8 @@ r12 gives its kept round, extracted, with the detailed router's violations
 after it. The ECO rows of r13 give the ECO stage's repair figures,
 extracted, for the bank with its sign-off's hold. The r14 rows are the
 release run of ``beaf4c7``, with each level's worst setup over every path
-group of its sign-off.
+group of its sign-off, and the r15 rows the second release run, of
+``2b2854a``, whose ECO top was finished by hand.
 
 Records:
 
@@ -72,3 +78,4 @@ Records:
 - r12, the top's routing at the partitions' edges, the top routed and through sign-off, the repair stage's choice of round and the release run of ``170a0bb`` (r12_top_route.rst)
 - r13, timing views against flat timing, the early reset stage, repeatable tree stages, the static drop and its own check, the new bench checks, revision B and its ECO stage, and a dev build of every level (r13_closure.rst)
 - r14, the release run of both revisions (release 1.0, commit ``beaf4c7``), its repeatability against the dev build, the ECO stages and the release bars (r14_release.rst)
+- r15, a second release run, of ``2b2854a``, from an empty folder: the same verdicts and every database of r14, the third phase of ``make signoff`` out of memory and the rest run by hand (r15_release.rst)
