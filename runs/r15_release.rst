@@ -72,7 +72,7 @@ runs shared the machine's 47 GB. No job outside ``make signoff`` was
 running then: a ``--release`` run of the front had been ended by the same
 killer at 07:48 and its compiles at 07:50. The third phase of
 ``make signoff`` alone therefore needs more memory than the machine has;
-commit ``66acc63`` takes the ECO bank's sign-off out of that phase and gives
+commit ``7877207`` takes the ECO bank's sign-off out of that phase and gives
 each sign-off four tools at once, and no full run has used it yet.
 
 ``make signoff`` would have gone on to sign off the ECO top without its
@@ -213,7 +213,7 @@ Misses and what was not checked
 - ``make signoff`` did not finish as one command: the out-of-memory killer
   ended the top's ECO stage in its third phase, with no other job running,
   and the rest was run by hand as described above. The recipe has changed
-  since (``66acc63``) and has not run in full.
+  since (``7877207``) and has not run in full.
 - The static drop of the top and of the ECO top stays a ``tool:`` row, as
   in r14; the command's figure is 5.38% on VDD and 4.81% on VSS.
 - The ECO top's ``record`` item is open in this run, because commit
