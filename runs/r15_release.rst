@@ -58,15 +58,17 @@ register port's copy of the core reset one ``reg_clk`` edge sooner. Its
 only effect is on a write of 1 to ``STATUS`` in the first cycles after
 ``core_rst_n`` rises, whose outcome the interface leaves free (commit
 ``51a9e03``, Registers), and on the ready synchronizer, which the init
-holds low for much longer, so no test of the interface can catch it. The top's drop is the command's
-figure with the locked SRAM power added to the SRAMs' own Liberty power,
-the ``tool:`` row ``saa:ir``; the own check below stands in for it.
+holds low for much longer, so no test of the interface can catch it.
+
+The top's drop is the command's figure with the locked SRAM power added to
+the SRAMs' own Liberty power, the ``tool:`` row ``saa:ir``; the own check
+below stands in for it.
 
 The top's ECO
 -------------
 
-The kernel's out-of-memory killer ended the top's ECO stage at 07:59,
-eight minutes into its routing, while the top's sign-off (10.6 GB), the ECO
+The kernel's out-of-memory killer ended the top's ECO stage at 07:59, in
+its routing step, while the top's sign-off (10.6 GB), the ECO
 bank's sign-off (7.7 GB) and about 25 GB of Verilator compiles of those two
 runs shared the machine's 47 GB. No job outside ``make signoff`` was
 running then: a ``--release`` run of the front had been ended by the same
