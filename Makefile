@@ -64,10 +64,18 @@ test-early: place-saa_front synth-saa_bank synth-saa
 # out-of-memory killer ended one of its jobs in both runs. A level's run goes
 # to build/signoff/NAME, where the tops' checks of their levels find it. Each
 # build runs at the thread counts that flow/pnr.mk pins. SIGNOFF_COMMAND lets
-# a dry run of this recipe print the sign-off commands instead.
+# a dry run of this recipe print the sign-off commands instead. SIGNOFF_FLAGS
+# passes options to every run: `make release` is this recipe with the release
+# bars, under which an open item fails and each run's figures are compared
+# with runs/signoff.csv, so that one build gives both verdicts.
 SIGNOFF_CORES ?= 4
 SIGNOFF_COMMAND ?= signoff
-SIGNOFF_RUN = $(SIGNOFF_COMMAND) run -j $(SIGNOFF_CORES)
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUN = $(SIGNOFF_COMMAND) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 .PHONY: signoff
 signoff:
