@@ -29,8 +29,9 @@ says whether that run has been made and passed.
      - The bank is sized from its synthesized area at 46%, hold buffers
        included, with the write mask tied high.
      - r01 cell counts and the floorplan check in CI (bank 45.5%, set by
-       the SRAM row). On the release build of r14 the floorplan check passes
-       20 of 20 items at the bank (not run in r15). Passed.
+       the SRAM row). On the release build of r14 and the dev build r16 the
+       floorplan check passes 20 of 20 items at the bank (not run in r15 or
+       r17). Passed.
    * - R2
      - A dump that stalls F1 under full-rate traffic leaves a queue entry
        that never drains, and each later forced slot adds one more, so a
@@ -40,7 +41,7 @@ says whether that run has been made and passed.
        F1, and credits are held back while the queue holds a backlog.
      - bench runs ``dumps`` (24 closes right after a dump slot under
        full-rate traffic) and ``windows`` (closes after a held close),
-       latency 12. Passed at every level of both revisions (r14, r15).
+       latency 12. Passed at every level of both revisions (r14, r15, r17).
    * - R3
      - Window-busy and dump-ready flags sent back by the top arrive 6 to 8
        cycles late, so a second close can switch accumulation into the
@@ -51,19 +52,20 @@ says whether that run has been made and passed.
        dump credit per bank returned by ``dmp_free``.
      - bench runs ``windows`` (closes one flit apart) and ``dumps`` (idle and
        loaded dumps, every record checked). Passed at every level of both
-       revisions (r14, r15).
+       revisions (r14, r15, r17).
    * - R4
      - With the front flush on the west edge, the 524 ``tgl_*`` and ``pst_*``
        nets have no site for the top's port buffers.
      - serious
      - A 4 um top-level west strip holds those buffers, and a 10 um north
        strip the clock, scan and register entry.
-     - top floorplan in r02. In r14 and r15 the top routes with no overflow
-       and no DRC violation, and its sign-off passes every check but the
-       static drop, so the electrical check finds no pin over the slew or
-       capacitance limits and no port without a buffer, in both revisions.
-       The floorplan check passes 18 of 18 items at the top (r14, not run in
-       r15). Passed.
+     - top floorplan in r02. In r14, r15 and r17 the top routes with no
+       overflow and no DRC violation, and its sign-off passes every check
+       (in r14 and r15 every check but the static drop; in r17 every check,
+       under the release bars), so the electrical check finds no pin over
+       the slew or capacitance limits and no port without a buffer, in both
+       revisions. The floorplan check passes 18 of 18 items at the top (r14
+       and the dev build r16; not run in r15 or r17). Passed.
    * - R5
      - Single-point bumps cannot meet the top's drop share, since the macros
        draw 103 mW.
@@ -78,7 +80,8 @@ says whether that run has been made and passed.
        design in one network reads 1.22% at most (``make ir-drop-flat``),
        within the 3% (r16, a dev build). Release 1.0 drew each partition's
        current at the centres of its full-width pins and read the top at
-       5.38% and 4.81% (r14, r15). Passed in r16; release 1.1 will repeat it.
+       5.38% and 4.81% (r14, r15). Passed in r16, and in the release run of 1.1 (r17)
+       with the same figures.
    * - R6
      - The partitions had no port budgets, so their own sign-off could not
        constrain ``upd_inc`` and the other ports.
@@ -89,8 +92,9 @@ says whether that run has been made and passed.
      - early check of each partition's constraints in CI. The partitions'
        own sign-off passes against their budgets, also under the release
        bars, and flat timing of the whole design passes in both modes, with
-       setup +6.3 ps at SS, hold +6.2 ps at FF (+6.3 ps in revision B) and
-       the level means within 27.8 ps (r14, r15). Flat timing had failed by
+       setup +6.3 ps at SS, hold +6.1 ps at FF and the level means within
+       28.1 ps in both revisions (r17; +6.2 ps, +6.3 ps in revision B, and
+       27.8 ps in r14 and r15). Flat timing had failed by
        40.4 ps of setup (r12) until the timing views carried the derates,
        input slews and early arcs and the reset synchronizer's last stage was
        clocked early (r13). Closed.
@@ -102,7 +106,7 @@ says whether that run has been made and passed.
        the result travels with the flit.
      - bench run ``power`` (sideband and map changes in the same and adjacent
        cycles, against a full queue behind a waiting close). Passed at every
-       level of both revisions (r14, r15).
+       level of both revisions (r14, r15, r17).
    * - R8
      - With one domain a record, the 64-record drain holds a second close for
        about 60 cycles, and short windows fail the latency bound.
@@ -111,14 +115,14 @@ says whether that run has been made and passed.
        and a shortest legal window of 128 cycles stated in the interface.
      - bench runs ``workload`` and ``windows`` (128-cycle windows at full
        rate), 1.0 groups per cycle and latency 12. Passed at every level of
-       both revisions (r14, r15).
+       both revisions (r14, r15, r17).
    * - R9
      - A malformed flit carrying the close bit was dropped with its close.
      - minor
      - Its toggles are dropped and counted, and its close still closes the
        window.
      - bench run ``flits``. Passed at every level of both revisions (r14,
-       r15).
+       r15, r17).
    * - R10
      - Counters 3, 6, 9 and 12 span two macro pairs, so their carry and
        saturation cross a pin channel inside the one-cycle loop.
@@ -129,14 +133,14 @@ says whether that run has been made and passed.
      - routed and extracted timing of the bank at SS. The loop
        (``loop_from_sum`` to the SRAM write data) was the bank's worst path
        at +13.3 ps in r08. The bank's worst setup is now +2.3 ps in both
-       revisions (r14, r15), which bounds the loop, though the release
+       revisions (r14, r15, r17), which bounds the loop, though the release
        records do not name that path. Passed.
    * - R11
      - The latency sum counted the channel register twice.
      - minor
      - F0 to F5 load at edges 0 to 5, T0 at edge 6, and record 0 reaches the
        egress register by edge 11.
-     - bench latency figure, 12 at every level of both revisions (r14, r15).
+     - bench latency figure, 12 at every level of both revisions (r14, r15, r17).
        Passed.
    * - R12
      - A core reset alone breaks the link credits and the power-state table
@@ -148,7 +152,7 @@ says whether that run has been made and passed.
        point 0, and the interface states the quiet time.
      - bench run ``resets`` (core reset alone in mid-traffic, credits, MAP
        and power states checked after it). Passed at every level of both
-       revisions (r14, r15).
+       revisions (r14, r15, r17).
    * - R13
      - A core reset alone breaks the register crossing: a read can return 0
        or a metastable value, and a command can run twice.
@@ -159,7 +163,7 @@ says whether that run has been made and passed.
        sticky in the ``reg_clk`` domain.
      - bench run ``sweep`` (core reset at each of 85 offsets of a transfer,
        each access performed once). Passed at every level of both
-       revisions (r14, r15).
+       revisions (r14, r15, r17).
    * - R14
      - The bank loop had no zero input, so an update right after a clear
        adds to the old value, and the read-and-clear ECO would need over 640
@@ -172,22 +176,24 @@ says whether that run has been made and passed.
      - bench run ``dumps`` (clear then update and dump then update of one
        word on consecutive cycles) and, in revision B, ``+test=random
        +seed=9 +then=eco_dumps`` (see B6). ``dumps`` passes at every level
-       and ``eco_dumps`` at both ECO levels (r14, r15). The bank's ECO on its
+       and ``eco_dumps`` at both ECO levels (r14, r15, r17). The bank's ECO on its
        routed database adds one cell and removes one, with none moved (1 of
        300), and the ECO bank gives SIGNOFF PASS, equivalence to the patched
-       RTL included (r15, and under the release bars in r14). Passed.
+       RTL included (r15, and under the release bars in r14 and r17). Passed.
    * - R15
      - Holding ``scan_en`` at 1 in shift mode leaves every gated flop
        untimed in OpenSTA.
      - serious
      - Shift mode holds ``scan_mode`` at 1 and leaves ``scan_en`` free.
-     - early check of mode shift in CI. In r14 and r15 the sign-off times
-       both modes at every corner, and its worst hold at FF is +7.0 ps at the
-       front, +7.3 ps at the bank and +7.2 ps at the top, in both revisions.
-       Flat timing in shift mode gives setup +154.4 ps at SS and hold +6.2 ps
-       at FF (+6.3 ps in revision B), and the scan shift simulation passes on
-       27 of 27 chains of the top, 8 of 8 of the front and 4 of 4 of the
-       bank, in both revisions (r14, r15). Closed.
+     - early check of mode shift in CI. In r17 the sign-off times both
+       modes at every corner, and its worst hold at FF is +7.0 ps at the
+       front, +7.3 ps at the bank and +7.4 ps at the top (+7.2 ps in r14 and
+       r15), in both revisions. Flat timing in shift mode gives setup
+       +128.5 ps at SS and hold +6.1 ps at FF in both revisions (r17; r14
+       and r15 gave +154.4 ps and +6.2 ps, +6.3 ps in revision B), and the
+       scan shift simulation passes on 27 of 27 chains of the top, 8 of 8 of
+       the front and 4 of 4 of the bank, in both revisions (r14, r15, r17).
+       Closed.
    * - S1
      - After an idle period the sender holds eight credits and the credit
        round trip is about four cycles, so withholding one credit makes no
@@ -198,7 +204,7 @@ says whether that run has been made and passed.
        and then returns the credits it held.
      - bench run ``dumps`` (dumps and clears requested under full-rate
        traffic from a sender with eight credits and a four-cycle round
-       trip). Passed at every level of both revisions (r14, r15).
+       trip). Passed at every level of both revisions (r14, r15, r17).
    * - S2
      - A window-busy flag set when the scheduler issues a close, four stages
        after F1, lets a closing flit queued right behind a held close pass F1
@@ -207,7 +213,7 @@ says whether that run has been made and passed.
      - The flag is set in the cycle in which a closing flit leaves F1.
      - bench run ``windows`` (closes A, B and C at 128 cycles with a long
        egress stall, B waiting 203 edges and C 76). Passed at every level of
-       both revisions (r14, r15).
+       both revisions (r14, r15, r17).
    * - B1
      - Revision B. A dump of words 0 and 1 runs under full-rate flits while
        the trace unit keeps every dump record. Word 0 sends 12 records, bank
@@ -231,7 +237,7 @@ says whether that run has been made and passed.
        five windows close 168 cycles apart, each timed with latency at most
        14 (12 in r14 and r15), and that the other 20 records follow the
        release and dump busy falls. Passed in the sign-off of ``saa_eco``
-       and ``saa_bank_eco`` (r14, r15).
+       and ``saa_bank_eco`` (r14, r15, r17).
    * - B2
      - Revision B. The trace unit holds 12 dump records and ``EGRESS`` reads
        4 when a core reset arrives. The SAA starts again at 16 credits, and
@@ -251,7 +257,7 @@ says whether that run has been made and passed.
        under traffic, every record with an egress credit and every window
        record at the edges of ``eco_held``. Each later dump of every word is
        compared with the flits that arrived after the reset. Passed in the
-       sign-off of ``saa_eco`` and ``saa_bank_eco`` (r14, r15).
+       sign-off of ``saa_eco`` and ``saa_bank_eco`` (r14, r15, r17).
    * - B3
      - A close ends a window of 40 cycles and is held. Flit F of word W
        queues behind it. A DUMP of W requested after F arrived takes a slot
@@ -294,7 +300,7 @@ says whether that run has been made and passed.
        ``COMMAND`` 0x3 under traffic dumps words 8 to 15, and their next dump
        holds only later flits. Dump busy is not read while the clear runs.
        Passed in the sign-off of ``saa_eco`` and ``saa_bank_eco`` (r14,
-       r15).
+       r15, r17).
    * - B5
      - Word W gets 5, is dumped (5 sent), gets 3, is cleared, gets 2 and is
        dumped (2 sent). The dumps add up to 7 and the toggles to 10, though
@@ -309,10 +315,10 @@ says whether that run has been made and passed.
        dump), and in ``random`` dumps and clears of one range under traffic,
        each word's records compared with the model, which clears a word at
        the point where its dump reads it. Passed in the sign-off of
-       ``saa_eco`` and ``saa_bank_eco`` (r14, r15). The later bench change,
-       which leaves the clear of a saturated word pending where its record
-       fits several cut points, has passed only ``signoff run --only`` on the
-       RTL, not a release run.
+       ``saa_eco`` and ``saa_bank_eco`` (r14, r15, r17). The later bench
+       change, which leaves the clear of a saturated word pending where its
+       record fits several cut points, came after r15 and is part of the
+       release run r17.
    * - B6
      - A bank gets a dump with an increment of 1 in every bin for a word
        that holds 10. The Bank pipeline section put the dump tap after the
@@ -335,7 +341,7 @@ says whether that run has been made and passed.
        same bench with ``u_bank0`` as its design. The bench drives the bank
        only through the front, so a nonzero ``upd_inc`` with a dump is not
        exercised. Passed in the sign-off of ``saa_eco`` and
-       ``saa_bank_eco`` (r14, r15).
+       ``saa_bank_eco`` (r14, r15, r17).
    * - B7
      - The interface gave no record edges for revision A and did not tie the
        8-cycle credit rule to edges. A trace unit whose window credits are
@@ -353,10 +359,10 @@ says whether that run has been made and passed.
        and each window credit sampled at *e* + 8, record *r* of five windows
        is sampled at edge 12 + 3\ *r* up to 20 and record 21 at 73 to 75 (75
        measured in the bench check of r13), counted from record 0. Passed in
-       the sign-off of ``saa_eco`` and ``saa_bank_eco`` (r14, r15). In
+       the sign-off of ``saa_eco`` and ``saa_bank_eco`` (r14, r15, r17). In
        revision A the test ``dumps`` checks the spacing of window records
        while a dump runs and every credit comes back after one cycle, and
-       passes at every level (r14, r15), but no test holds credits to the
+       passes at every level (r14, r15, r17), but no test holds credits to the
        last edge that the rule allows.
    * - B8
      - A revision B row gave the outcome for a flit that arrives in the
@@ -370,7 +376,7 @@ says whether that run has been made and passed.
      - ``+test=random +seed=9 +then=eco_dumps``: flits of each dumped word at
        full rate around the dump, each in exactly one dump by the model's cut
        points. Passed in the sign-off of ``saa_eco`` and ``saa_bank_eco``
-       (r14, r15).
+       (r14, r15, r17).
    * - B9
      - Both documents announced two changes and listed a third (``ID``
        reads 0x5AA0_0140), and neither listed the trace unit's relaxed
@@ -386,4 +392,4 @@ says whether that run has been made and passed.
      - ``+test=random +seed=9 +then=eco_dumps`` and the revision B run of
        ``registers`` read ``ID`` as 0x5AA0_0140, where the revision A test
        ``registers`` reads 0x5AA0_0040. Passed at every level of both
-       revisions (r14, r15).
+       revisions (r14, r15, r17).

@@ -45,11 +45,16 @@ Level          Revision A          Revision B
 =============  ==================  =========================================
 
 The front is the same in both revisions, so its files are identical in the
-two folders. In release 1.0 (run r14) its GDS has the SHA-256 checksum
-``d85e2ee129c73874cbf4ef2580b0f5788280d179472ec380064b3bcdd6938be2`` in both
-manifests, which the run record keeps as ``runs/r14/revision_a.sha256`` and
-``revision_b.sha256``. A GDS written again carries a new date in its
-header, so a rebuild gives another checksum for the same layout.
+two folders. In release 1.1 (run r17) its GDS has the SHA-256 checksum
+``d149d8dbd1b5c02c5aec5d935fe92997b19ec884b63dba56c25ab2efc1482de9`` in both
+manifests. Those manifests equal the dev build's of run r16 byte for byte,
+which its record keeps as ``runs/r16/revision_a.sha256`` and
+``revision_b.sha256``: every GDS and SPEF is written with fixed dates and
+the timing views with their pins and arcs in a fixed order, so a rebuild at
+the same thread counts gives the same checksums. In release 1.0 (run r14)
+the front's GDS had the checksum
+``d85e2ee129c73874cbf4ef2580b0f5788280d179472ec380064b3bcdd6938be2``, with
+its date in the header (``runs/r14/revision_a.sha256``).
 
 The constraints call ``at_mean_arrival``, a procedure from the SDC library
 of the ``signoff`` command, which you must source before them. Before a
@@ -99,8 +104,9 @@ Interface    Clock      Input budget    Output budget
 ===========  =========  ==============  ===============
 
 The registers of the top and of the partitions meet at one mean arrival from
-the ``core_clk`` pin. In the release runs (r14, r15) the top's port registers
-lie within 33.3 ps of the mean at SS, against the specification's 50 ps.
+the ``core_clk`` pin. In release 1.1 (r17) the top's port registers lie
+within 32.5 ps of the mean at SS, against the specification's 50 ps
+(33.3 ps in release 1.0, r14 and r15).
 
 =====================  ========================
 Registers              Mean arrival at SS (ps)
@@ -111,8 +117,9 @@ top                    421.4
 =====================  ========================
 
 The figures are the mean register arrivals of flat timing in run r13, on the
-dev build whose databases r14 and r15 reproduce. The level means lie within
-27.8 ps of each other at SS and within 19.8 ps at FF (r14, r15).
+dev build whose databases r14 and r15 reproduce. In release 1.1 (r17) the
+level means lie within 28.1 ps of each other at SS and within 21.9 ps at FF
+(27.8 and 19.8 ps in r14 and r15).
 
 In scan shift both clocks run at 100 MHz from the tester, in phase, with
 ``scan_mode`` at 1. A capture cycle pulses only one of the two clocks, and
@@ -207,7 +214,7 @@ had read the core reset into the front 52 ps better than flat timing. The
 release runs r14 and r15 write the models in the same way. The slacks below
 belong to that older top, which was built before the early reset stage (What
 you must check), so they are not the release's. Flat timing of the release
-passes every crossing (r14, r15).
+passes every crossing (r14, r15, and release 1.1 in r17).
 
 =============================  ===========  ===========  ==========  ==========
 Crossing, functional mode      Setup at SS  Setup at SS  Hold at FF  Hold at FF
@@ -258,7 +265,8 @@ specification's estimates behind it are 2.5 mW for each 128x64 macro and
 ``signoff`` command judges the drop at the SRAM Liberty's own power, about
 5.5 mW for each macro in the workload (266 mW for the design), and the own
 checks at the specification's (137 mW). Each partition's figure is its own
-grid's, fed at its pins alone. All figures are from run r16.
+grid's, fed at its pins alone. All figures are from run r16, and the
+release run r17 reads the same at every level.
 
 ==========================  =======  ========================  ========================
 Grid                        Limit    ``signoff`` command       own check
@@ -337,14 +345,17 @@ window macro is therefore an estimate.
 **Flat timing.** ``make flat-timing`` (``make flat-timing-eco`` for revision
 B) times the whole SAA with every partition's own netlist and parasitics in
 place. It passes in both modes and both revisions, with every driver
-annotated (r14, r15). The worst slacks over both modes are:
+annotated (r14, r15, r17). The worst slacks over both modes in release
+1.1 (r17) are:
 
 ==========  ===========  ==========
 Revision    Setup at SS  Hold at FF
 ==========  ===========  ==========
-A           +6.3 ps      +6.2 ps
-B           +6.3 ps      +6.3 ps
+A           +6.3 ps      +6.1 ps
+B           +6.3 ps      +6.1 ps
 ==========  ===========  ==========
+
+Release 1.0 read +6.2 and +6.3 ps of hold (r14, r15).
 
 ``signoff/pending`` lists every known miss with its cause, and it holds no
 timing item.
@@ -364,52 +375,39 @@ hand-off files.
 Status
 ------
 
-Release 1.0 is commit ``beaf4c7`` and run r14, which built both revisions
-from a clean clone, ran the ``signoff`` command on every level and wrote both
-hand-off folders. Run r15 built commit ``2b2854a`` again from an empty
-folder. That commit adds bench tests and script fixes and changes no RTL,
-constraint or flow stage. It gave every database and view of r14, and its
-manifests (``runs/r15/revision_a.sha256`` and ``revision_b.sha256``) differ
-from r14's only in the GDS and SPEF files, by their dates. The ``signoff``
-command gives these verdicts:
+Release 1.1 is commit ``6dc5e9d`` and run r17: ``make release`` on a clean
+clone with an empty build folder, which built both revisions, ran the
+``signoff`` command on every level under the release bars
+(``signoff run --release``, where an open item fails), wrote both hand-off
+folders and ran the own checks. It finished as one run, and every database
+and hand-off file equals those of the dev build r16. The ``signoff``
+command gives these verdicts under the release bars:
 
 =============  ===========================  ===============================
 Level          Revision A                   Revision B
 =============  ===========================  ===============================
-``saa_front``  SIGNOFF PASS (r14, r15)      the files of revision A
-``saa_bank``   SIGNOFF PASS (r14, r15)      SIGNOFF PASS (r15)
-``saa``        SIGNOFF OPEN on its static   SIGNOFF OPEN on its static
-               drop (r14, r15)              drop and its record row (r15)
+``saa_front``  SIGNOFF PASS (r17)           the files of revision A
+``saa_bank``   SIGNOFF PASS (r17)           SIGNOFF PASS (r17)
+``saa``        SIGNOFF PASS (r17)           SIGNOFF PASS (r17)
 =============  ===========================  ===============================
 
-Release 1.0 is therefore not signed off. Every check of the top passes but
-the command's static drop, which counted 8.0 mW for each counter macro and
-drew each partition's current at the centres of its full-width supply
-pins.
-The ECO top is also open on its record row, which was added to
-``runs/signoff.csv`` after the commit of r15. Under the release bars
-(``signoff run --release``) the front and the bank pass (r14, r15), and so
-does the ECO bank (r14). The top fails on its static drop alone (r14, r15),
-and the ECO top on its static drop and its record row (r14).
+Since release 1.0 each partition's supply pins lie under the top's M7
+straps, and the top lays M7 every 5.4 um over the bank column (Power). The
+top's static drop is 1.08% on VDD and 1.14% on VSS, against 2.5%.
 
 Both ECOs ran as scripted stages on the routed bases and were proved
 equivalent to the patched RTL. The bank's ECO adds one cell and removes
 one, and the top's adds 21 and removes 9, with no cell moved, against the
-limit of 300 for each level (r14, r15).
+limit of 300 for each level (r14 to r17).
 
-Neither release run finished as one ``make signoff``. In r14 the top's
-first sign-off was ended by the out-of-memory killer and run again on the
-same build, and in r15 the ECO top's stage and sign-off were finished by
-hand with the same commands. The floorplan and scan check ran on the build
-of r14 and not on that of r15.
+The release runs could not compare the locked limits, since none lay beside
+the clean clone; the same limits files pass that comparison in the working
+tree. The floorplan and scan check is not part of the release run; it
+passed at every level on the dev build r16.
 
-Since release 1.0 each partition's supply pins lie under the top's M7
-straps, and the top lays M7 every 5.4 um over the bank column (Power). Run
-r16, a dev build of those commits on the build folder of r15, gives SIGNOFF
-PASS at every level of both revisions, also under the release bars, the
-top with a static drop of 1.08% on VDD and 1.14% on VSS, and the floorplan
-and scan check passes at every level. Its manifests are ``runs/r16/revision_a.sha256`` and
-``revision_b.sha256``. It is not a release: release 1.1 will be built from
-a clean clone and run under the release bars, and until then the hand-off
-of record is release 1.0, whose partition abstracts still carry full-width
-supply pins.
+Release 1.0 is commit ``beaf4c7`` and run r14 (built again as r15). Its
+front and bank give SIGNOFF PASS, and its top and ECO top SIGNOFF OPEN on
+the static drop alone, which its limits counted at 8.0 mW for each counter
+macro, with each partition's current drawn at the centres of its
+full-width supply pins (5.38% on VDD and 4.81% on VSS). Its hand-off files
+are superseded by release 1.1's.

@@ -50,6 +50,11 @@ r16     saa_bank    sign-off    +2.3       0         +7.3      0         0      
 r16     saa         sign-off    +18.2      0         +7.4      0         0        76,110
 r16     saa_bank    ECO         +2.3       0         +7.3      0         0        10,868
 r16     saa         ECO         +18.2      0         +7.4      0         0        76,110
+r17     saa_front   release     +35.3      0         +7.0      0         0        11,212
+r17     saa_bank    release     +2.3       0         +7.3      0         0        10,868
+r17     saa         release     +18.2      0         +7.4      0         0        76,110
+r17     saa_bank    ECO rel.    +2.3       0         +7.3      0         0        10,868
+r17     saa         ECO rel.    +18.2      0         +7.4      0         0        76,110
 ======  ==========  ==========  =========  ========  ========  ========  =======  ==========
 
 Synthesis rows give the cell area, the others the core area. The routing row
@@ -67,7 +72,9 @@ release run of ``beaf4c7``, with each level's worst setup over every path
 group of its sign-off, and the r15 rows the second release run, of
 ``2b2854a``, whose ECO top was finished by hand. The r16 rows are the dev
 build with the partitions' pins under the top's straps, each level's
-sign-off with its hold at FF.
+sign-off with its hold at FF. The r17 rows are the release run of
+``6dc5e9d`` (release 1.1), ``make release`` on a clean clone, every level
+under the release bars, with its hold at FF.
 
 Records:
 
@@ -87,3 +94,4 @@ Records:
 - r14, the release run of both revisions (release 1.0, commit ``beaf4c7``), its repeatability against the dev build, the ECO stages and the release bars (r14_release.rst)
 - r15, a second release run, of ``2b2854a``, from an empty folder: the same verdicts and every database of r14, the third phase of ``make signoff`` out of memory and the rest run by hand (r15_release.rst)
 - r16, the top's static drop closed by design: supply pins under the top's straps, M7 at half pitch over the banks, the prediction and a dev build of every level with every level at SIGNOFF PASS (r16_static_drop.rst)
+- r17, the release run of both revisions (release 1.1, commit ``6dc5e9d``) under the release bars, every level at SIGNOFF PASS, byte-equal to the dev build of r16, and the cause of the own drop check's higher bank figure (r17_release.rst)

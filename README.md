@@ -22,35 +22,37 @@ read-and-clear, the top sends dump records only while more than four egress
 credits remain, and `ID` reads 0x5AA0_0140. The front is the same in both
 revisions.
 
-Release 1.0 is commit `beaf4c7` (run r14, built again as r15), with the top
-open on its static drop. Since then each partition lays its supply pins
-where the top's M7 straps land, the top lays M7 at half its pitch over the
-bank column, and the locked limits judge the drop at the SRAM Liberty's own
-power. Run r16 built every stage that these changes touch, on the build
-folder of r15, and ran the `signoff` command on every level of both
-revisions, with the flow, constraints and bench of the commit that records
-it. The figures below come from r16 unless a row names another run.
-Release 1.1 will be one `make signoff` of a clean clone of these commits;
-it has not been run yet.
+Release 1.1 is commit `6dc5e9d`, run r17: `make release` (`make signoff`
+with the release bars on every run) on a clean clone with an empty build
+folder. All five configurations, the front, the bank, the top, the ECO bank
+and the ECO top, give SIGNOFF PASS under the release bars, the top's static
+drop included, and the project's own checks all pass. Its databases and
+hand-off files equal those of the dev build r16 byte for byte. What it
+leaves open or did not run is listed after the table. Since release 1.0 (`beaf4c7`, run r14,
+built again as r15), each partition lays its supply pins where the top's M7
+straps land, the top lays M7 at half its pitch over the bank column, and
+the locked limits judge the drop at the SRAM Liberty's own power; run r16
+built those changes as a dev build. The figures below come from r17 unless
+a row names another run.
 
 | Target | Limit | Revision A | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Groups per cycle, back-to-back same-word updates included | at least 1.0 | 1.0 | 1.0 | r16 |
-| Closing flit to first window record | at most 14 cycles | 12 | 12, with dump records held | r16 |
-| Setup at SS, routed and extracted (sign-off) | WNS at least 0 | front +35.3, bank +2.3, top +18.2 ps | bank +2.3, top +18.2 ps | r16 |
-| Hold at FF, routed and extracted (sign-off), both modes | WNS at least 0 | front +7.0, bank +7.3, top +7.4 ps | bank +7.3, top +7.4 ps | r16 |
-| Flat timing of the whole design, both modes | WNS at least 0 | setup +6.3 ps at SS, hold +6.1 ps at FF; level means within 28.1 ps | setup +6.3 ps at SS, hold +6.1 ps at FF; level means within 28.1 ps | r16 |
-| Port skew of the top at SS | at most 50 ps (aim 40 ps) | 32.5 ps | 32.5 ps | r16 |
-| Static drop, partitions, fed at their pins alone | at most 0.5% | bank 0.36%, front 0.24% | bank 0.36% | r16 |
-| Static drop, top, from the bumps, at the SRAM Liberty's power | at most 2.5% | 1.08% VDD, 1.14% VSS | 1.08% VDD, 1.14% VSS | r16 |
-| Static drop of the whole design in one network | at most 3% | own check 0.44% VDD, 0.50% VSS at the specification's power, 1.09% and 1.22% at the Liberty's | | r16 |
-| Cells added or moved by an ECO | at most 300 per level | | bank 1 added, 1 removed, 0 moved; top 21 added, 9 removed, 0 moved | r16 |
-| SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.2% | bank 4.1%, top 4.2% | r16 |
-| Placed cells | about 104,000 | 101,233 routed (front 39,315, 4 x 13,382 bank, top 8,390) | top +12 | r16 |
-| Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass; mutants front 29, bank 30, top 28 of 30 | pass; mutants bank 30, top 28 of 30 | r16 |
-| Scan flush through every chain | every chain | 27 of 27 at the top, 8 of 8 front, 4 of 4 bank | 27 of 27 at the top, 4 of 4 bank | r16 |
-| Sign-off at every level | SIGNOFF PASS | front, bank and top PASS | ECO bank and ECO top PASS | r16 |
-| Release bars (`signoff run --release`) on the r16 build | SIGNOFF PASS | front, bank and top PASS | ECO bank PASS, ECO top PASS | r16 |
+| Groups per cycle, back-to-back same-word updates included | at least 1.0 | 1.0 | 1.0 | r17 |
+| Closing flit to first window record | at most 14 cycles | 12 | 12, with dump records held | r17 |
+| Setup at SS, routed and extracted (sign-off) | WNS at least 0 | front +35.3, bank +2.3, top +18.2 ps | bank +2.3, top +18.2 ps | r17 |
+| Hold at FF, routed and extracted (sign-off), both modes | WNS at least 0 | front +7.0, bank +7.3, top +7.4 ps | bank +7.3, top +7.4 ps | r17 |
+| Flat timing of the whole design, both modes | WNS at least 0 | setup +6.3 ps at SS, hold +6.1 ps at FF; level means within 28.1 ps | setup +6.3 ps at SS, hold +6.1 ps at FF; level means within 28.1 ps | r17 |
+| Port skew of the top at SS | at most 50 ps (aim 40 ps) | 32.5 ps | 32.5 ps | r17 |
+| Static drop, partitions, fed at their pins alone | at most 0.5% | bank 0.36%, front 0.24% | bank 0.36% | r17 |
+| Static drop, top, from the bumps, at the SRAM Liberty's power | at most 2.5% | 1.08% VDD, 1.14% VSS | 1.08% VDD, 1.14% VSS | r17 |
+| Static drop of the whole design in one network | at most 3% | own check 0.44% VDD, 0.50% VSS at the specification's power (r17), 1.09% and 1.22% at the Liberty's (r16) | | r17, r16 |
+| Cells added or moved by an ECO | at most 300 per level | | bank 1 added, 1 removed, 0 moved; top 21 added, 9 removed, 0 moved | r17 |
+| SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.2% | bank 4.1%, top 4.2% | r17 |
+| Placed cells | about 104,000 | 101,233 routed (front 39,315, 4 x 13,382 bank, top 8,390) | top +12 | r17 |
+| Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass; mutants front 29, bank 30, top 28 of 30 | pass; mutants bank 30, top 28 of 30 | r17 |
+| Scan flush through every chain | every chain | 27 of 27 at the top, 8 of 8 front, 4 of 4 bank | 27 of 27 at the top, 4 of 4 bank | r17 |
+| Sign-off at every level | SIGNOFF PASS | front, bank and top PASS, under the release bars | ECO bank and ECO top PASS, under the release bars | r17 |
+| Release bars (`signoff run --release`, `make release`) | SIGNOFF PASS | front, bank and top PASS | ECO bank PASS, ECO top PASS | r17 |
 
 The top's drop is now judged as the top really feeds its partitions. Each
 bank draws its current at its 476 pins per net and the front at its 222,
@@ -61,6 +63,35 @@ stripes before. On the layout of r15 the command read 3.76% on VDD and
 in r16 the worst node is a window SRAM's own pin, and the bank pins drop
 about 1 mV. Run record r16 gives the breakdown before and after and the
 prediction made before the build.
+
+What release 1.1 leaves open or did not run (run record r17):
+
+- No sign-off item is open: `signoff/pending` holds no row.
+- The release runs could not compare the lock: no copy of the locked
+  limits lay beside the clean clone, so `lock` was not applicable in each
+  run. `signoff lock` in the working tree of the same `signoff/` folder
+  gives LOCK PASS.
+- The floorplan and scan check is not part of `make checks` and was not run
+  on the release build; CI runs it on the front.
+- The whole-design drop at the Liberty power (`IR_DROP_SRAM=table`) was run
+  on r16, not r17, whose databases are the same.
+- Two builds of one commit from an empty folder have not been compared;
+  the release build equals the dev build r16, which was made stage by
+  stage, in all 97 files that `scripts/compare_builds.sh` compares.
+- The own drop check at the Liberty power reads the bank at 0.47% and
+  0.51% where the command reads 0.33% and 0.36%, because the analysis
+  feeds a pin only where a grid node lies inside it, and 25 of the bank's
+  476 pin boxes per net hold none (run record r17). The check is the more
+  pessimistic and is left as it is.
+- One mutant of the front survives with no test that catches it: bit 20
+  of the malformed-flit counter stuck at 0 at its adder, seen only after
+  2^20 malformed flits (run record r17). The front's control survivor, the
+  reset value of the queue's head select, no test from the ports can tell
+  apart (run record r11).
+- Two mutants survive at the top in both revisions, a clock gate's test
+  enable stuck at 0 and the reset synchronizer's first stage stuck at 1;
+  the scan flush and `make sync-check` see them, and the specification
+  says why no bench test at the ports can.
 
 Release 1.0 stays buildable from its commit (`git checkout beaf4c7`, then
 `make signoff`). Its record is r14: the front and the bank give SIGNOFF
@@ -76,7 +107,7 @@ sign-off configurations hold as goals. One change has been made since, to
 the front's input queue, called for by the front's setup in its sign-off
 report of r10 (specification, Outline at RTL freeze). Revision B changes
 nothing in `rtl/`: its RTL is the three patches in `eco/`. The commits after
-release 1.0 change no RTL. They change the flow where r16 says, add bench
+release 1.0 change no RTL. They change the flow where r16 says, add `make release`, add bench
 checks (the counter macro model's read and write pairs, the tests of review
 row B3 and of saturated dumps in revision B), and add own checks.
 
@@ -111,12 +142,14 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make place` | floorplan, power grid and placement of every level |
 | `make final-LEVEL views-LEVEL` | clock tree, routing, repair on the extracted layout, GDS and hand-off views of a level |
 | `make signoff` | both revisions of every level to GDS, the `signoff` command on each, the hand-off folders and the own scripts |
+| `make release` | `make signoff` with the release bars on every run (`signoff run --release`), under which an open item fails; as in every full run, the `record` check compares the main figures with `runs/signoff.csv` |
 | `make eco-rtl` | the revision B RTL and bench: the patches in `eco/` applied to copies under `build/eco/` |
 | `make eco-final-LEVEL eco-views-LEVEL` | the ECO stage of the bank or the top on its routed base, GDS and views |
 | `make views` | the hand-off folders of both revisions, `build/handoff/revision_a` and `revision_b`, each with a checksum manifest |
 | `make picture` | the picture of the routed top with its partitions merged |
 | `make checks` | the own scripts on every level of both revisions (`make checks-eco` for revision B alone) |
 | `scripts/compare_builds.sh A B` | stage-by-stage comparison of two build folders: each stage's input list and database checksum |
+| `scripts/stage_times.sh BUILD` | each flow stage's time and peak memory in a build folder, from the time file beside its log |
 | `make check-floorplan-LEVEL` | the floorplan and scan check of a placed level |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level |
 
