@@ -3,7 +3,7 @@
   "files": ["rtl/saa_pkg.sv", "rtl/lib/*.sv", "rtl/front/*.sv", "rtl/saa_front.sv", "rtl/bank/*.sv", "rtl/saa_bank.sv", "rtl/top/*.sv", "rtl/saa.sv"],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
     {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},

@@ -2,7 +2,7 @@
   "top": "saa_bank",
   "files": ["build/eco/rtl/saa_pkg.sv", "build/eco/rtl/lib/*.sv", "build/eco/rtl/bank/*.sv", "build/eco/rtl/saa_bank.sv"],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "clocks": [{"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "saa_tb",

@@ -3,7 +3,7 @@
   "files": ["build/eco/rtl/saa_pkg.sv", "build/eco/rtl/lib/*.sv", "build/eco/rtl/front/*.sv", "build/eco/rtl/saa_front.sv", "build/eco/rtl/bank/*.sv", "build/eco/rtl/saa_bank.sv", "build/eco/rtl/top/*.sv", "build/eco/rtl/saa.sv"],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
     {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},

@@ -378,7 +378,7 @@ the SRAM inputs, which are driven straight from registers, at the cost of
 
 The synchronized core reset reaches every register of a level, and in scan
 shift so does ``scan_en``. Every register is therefore on a port path, and
-the tree must keep every register, not only those at the ports, within 50 ps
+the tree must keep every register, not only those at the ports, within 45 ps
 of the level's mean register arrival at every corner.
 
 The top's registers and the partitions' registers must meet at one mean
@@ -422,7 +422,7 @@ mean arrival, SS                    318 ps         186 ps
 mean arrival, TT                                   143 ps
 mean arrival, FF                    209 ps         120 ps
 register spread, SS                 47 ps          40 ps
-furthest from the mean  50 ps       26 ps          20 ps
+furthest from the mean  45 ps       26 ps          20 ps
 SRAM lead, SS                                      15 to 42 ps
 clock-pin slew, TT      60 ps       68 ps at SS    49 ps
 ======================  ==========  =============  =============
@@ -455,8 +455,8 @@ a miss, and so do the repairs before it, which aim 5 to 10 ps higher. The
 margin serves two purposes. Flat timing read hold inside a block 4 to 6 ps
 worse than the block alone, and the cells that an ECO adds after the freeze
 load the nets beside them. For the same reason, the registers on the top's
-port paths should stay within 40 ps of the mean arrival at SS, which leaves
-10 ps of the 50 ps limit to the ECO's changes.
+port paths should stay within 36 ps of the mean arrival at SS, which leaves
+9 ps of the 45 ps limit to the ECO's changes.
 
 The front's routed estimates count its wire capacitance 1.2 times the kit's
 values, because the coupling between the packed wires of its popcount logic
@@ -468,6 +468,36 @@ extraction, and the best round is kept. The top's global router is given M8
 with no capacity, so that M7 stays open over the partitions, and its
 detailed routing stays on M7 and below.
 
+Speed grades
+------------
+
+The design is built and signed off once, at the 1.1 GHz grade: ``core_clk``
+at 909 ps at SS, 0.63 V, 100 C, with 30 ps of setup and 10 ps of hold
+uncertainty, 5% OCV, and hold checked at FF. ``reg_clk`` and scan shift
+stay at 100 MHz. The 1.0 GHz grade of release 1.1 is served by the same
+build, because every check of it is met as soon as the 909 ps checks are:
+
+- A setup check within ``core_clk`` gains 91 ps at 1,000 ps, and the ports'
+  outside delays are the same figures in ns at both grades, so each inside
+  share grows by 91 ps and no path can fail that passed at 909 ps.
+- A hold check compares two edges of one clock edge's launch and capture,
+  and does not depend on the period, so the FF hold figures hold at both.
+- The bound on the crossings and asynchronous inputs is one ``core_clk``
+  period, 909 ps at the faster grade, which is inside 1,000 ps.
+- Latencies are counted in cycles: the closing flit reaches its first
+  record in at most 14 cycles and one group is taken a cycle at either
+  grade. The pipeline, the 14-cycle bound and the one-cycle add, saturate
+  and forward-select loop of the banks are the same at both grades.
+- Power rises with the clock. The static drop is judged at the 1.1 GHz
+  workload, which is the higher of the two.
+
+Static drop is judged at two powers. The locked limits take the SRAM
+Liberty's own power in the workload, which charges each macro's two clock
+pins on every edge, about 5.9 mW a counter macro at 909 ps. The project's
+own drop checks take the requirements' estimates, 2.5 mW for each 128x64
+macro and 1.5 mW for each 64x64 macro at 1.0 GHz, scaled to the clock:
+2.75 mW and 1.65 mW.
+
 Port budgets
 ------------
 
@@ -475,58 +505,73 @@ Every path between levels starts and ends at a register, and each partition
 is signed off alone. A partition's constraints stand in for the level on the
 other side of each port with an input or output delay, counted from the mean
 clock arrival at the partition's registers. A path fits when that delay and
-the partition's own share add up to no more than the 1,000 ps period less the
+the partition's own share add up to no more than the 909 ps period less the
 30 ps setup uncertainty, so the delay in the partition's constraints is
-970 ps less its own share.
+879 ps less its own share. The top's own ports keep the chip's outside
+delays in ns, and every inside share below is stated after the 30 ps, so
+that a path which meets each level's share alone also meets the flat timing
+of the whole design.
 
 =============================  ===========  =========  ========================  ========
 Ports                          Partition    Own share  Other side                Delay
 =============================  ===========  =========  ========================  ========
-``upd_*``, ``dmp_*``,          front, bank  400 ps     400 ps in the other       570 ps
-``cfg_*``                                              level, 170 ps of wire
-``win_*``                      front        300 ps     670 ps in the top,        670 ps
+``upd_*``, ``dmp_free``,       front, bank  360 ps     360 ps in the other       519 ps
+``cfg_*``                                              level, 159 ps of wire
+``dmp_valid``, ``dmp_data``,   bank         400 ps     479 ps in the top's       479 ps
+``dmp_pop``                                            egress
+``win_*``                      front        230 ps     649 ps in the top,        649 ps
                                                        across the bank column
-``tgl_valid``, ``tgl_flit``    front        470 ps     450 ps outside, 50 ps     500 ps
+``tgl_valid``, ``tgl_flit``    front        379 ps     450 ps outside, 50 ps     500 ps
                                                        in the top's west strip
-``tgl_credit``, ``pst_*``      front        520 ps     400 ps outside, 50 ps     450 ps
+``tgl_credit``, ``pst_*``      front        429 ps     400 ps outside, 50 ps     450 ps
                                                        in the top's west strip
-``core_rst_n``                 front, bank  570 ps     400 ps from the top's     400 ps
+``core_rst_n``                 front, bank  479 ps     400 ps from the top's     400 ps
                                                        synchronizer
 =============================  ===========  =========  ========================  ========
 
 The synchronized core reset gets the larger share inside the partitions,
-because it fans out to every register there. The top times the partition
-side of each path through the partitions' timing models, and the flat timing
-run checks both sides together.
+because it fans out to every register there. The front's ``win_*`` share is
+small because its F5 registers sit on its east edge, and the top needs the
+rest to cross the bank column to the window unit. The bank's dump records
+get 40 ps more than its other ports, because the dump registers spread
+along the bank's SRAM pairs and the records leave from one edge. The top
+times the partition side of each path through the partitions' timing models,
+and the flat timing run checks both sides together.
 
 The top's own ports carry the budgets of the chip, counted in the same way.
+Their inside shares are the 909 ps period less the outside delay and the
+30 ps of uncertainty.
 
-===========  =========  ========  ========
-Ports        Clock      Input     Output
-===========  =========  ========  ========
-``tgl_*``    core_clk   450 ps    400 ps
-``pst_*``    core_clk   400 ps
-``egr_*``    core_clk   500 ps    550 ps
-``reg_*``    reg_clk    4,000 ps  4,000 ps
-===========  =========  ========  ========
+===========  =========  ========  ========  ============
+Ports        Clock      Input     Output    Inside
+===========  =========  ========  ========  ============
+``tgl_*``    core_clk   450 ps    400 ps    429 ps, 479 ps
+``pst_*``    core_clk   400 ps              479 ps
+``egr_*``    core_clk   500 ps    550 ps    379 ps, 329 ps
+``reg_*``    reg_clk    4,000 ps  4,000 ps  5,970 ps
+===========  =========  ========  ========  ============
 
-Scan ports get 40% of the period of their chain's clock at every level
-(chain 26 is on ``reg_clk``). In scan shift both clocks come from the tester
-at 10,000 ps, and every port of every level gets 4,000 ps, the partitions'
-synchronized ``core_rst_n`` included. At the top, ``scan_en`` is timed
-against ``core_clk``, and its paths to the shift enables of chain 26 are
-timed against ``reg_clk`` as from the same tester edge. Every minimum delay
-is 0, so hold at a port register is checked against a change right at the
-clock edge.
+Port registers sit within 45 ps, 5% of the period, of their level's mean
+clock arrival at SS, so that the budgets above hold at each register.
+
+Scan ports get 40% of the period of their chain's clock at every level, 363
+ps on ``core_clk`` (chain 26 is on ``reg_clk``). In scan shift both clocks
+come from the tester at 10,000 ps, and every port of every level gets
+4,000 ps, the partitions' synchronized ``core_rst_n`` included. At the top,
+``scan_en`` is timed against ``core_clk``, and its paths to the shift
+enables of chain 26 are timed against ``reg_clk`` as from the same tester
+edge. Every minimum delay is 0, so hold at a port register is checked
+against a change right at the clock edge.
 
 The top's asynchronous resets have no input delay in either mode. Each is
-bounded to 1,000 ps, on its way to its synchronizers in functional mode and
-through the bypass in scan shift, and so is every path between the registers
-of ``core_clk`` and those of ``reg_clk``, with no hold or removal check
-across. In functional mode the synchronizers and the held data of the
-register handshake make those paths safe, so the bound only keeps their
-delay short of one ``core_clk`` period. In scan shift the two rules for the
-test program under Resets, clocks and test make them safe.
+bounded to 909 ps, one ``core_clk`` period, on its way to its synchronizers
+in functional mode and through the bypass in scan shift, and so is every
+path between the registers of ``core_clk`` and those of ``reg_clk``, with
+no hold or removal check across. In functional mode the synchronizers and
+the held data of the register handshake make those paths safe, so the bound
+only keeps their delay short of one ``core_clk`` period. In scan shift the
+two rules for the test program under Resets, clocks and test make them
+safe.
 
 Revision B
 ----------

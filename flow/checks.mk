@@ -1,4 +1,4 @@
-# Scan flush, flat timing, SLVT share, the four-state check and the static drop
+# Floorplan and scan check, scan flush, flat timing, SLVT share, the four-state check and the static drop
 
 CHECKS := $(BUILD)/checks
 FLAT_TOP ?= saa
@@ -13,9 +13,9 @@ ECO_CHECK_LEVELS := saa_bank_eco saa_eco
 CHECK_LEVELS := $(LEVELS) $(ECO_CHECK_LEVELS)
 
 .PHONY: checks checks-eco flat-timing flat-timing-eco xcheck sync-check
-.PHONY: $(addprefix scan-flush-,$(CHECK_LEVELS)) $(addprefix vt-share-,$(CHECK_LEVELS))
-checks: $(addprefix scan-flush-,$(LEVELS)) $(addprefix vt-share-,$(LEVELS)) flat-timing xcheck sync-check ir-drop \
-	ir-drop-flat clock-pin-slew checks-eco
+.PHONY: $(addprefix scan-flush-,$(CHECK_LEVELS)) $(addprefix vt-share-,$(CHECK_LEVELS)) $(addprefix floorplan-check-,$(LEVELS))
+checks: $(addprefix floorplan-check-,$(LEVELS)) $(addprefix scan-flush-,$(LEVELS)) $(addprefix vt-share-,$(LEVELS)) \
+	flat-timing xcheck sync-check ir-drop ir-drop-flat clock-pin-slew checks-eco
 
 # The same checks on the ECO revision (the four-state check reads the base RTL only)
 checks-eco: $(addprefix scan-flush-,$(ECO_CHECK_LEVELS)) $(addprefix vt-share-,$(ECO_CHECK_LEVELS)) \
@@ -28,6 +28,11 @@ flat-timing-eco:
 # target, so that running one never starts a rebuild.
 $(addprefix scan-flush-,$(CHECK_LEVELS)): scan-flush-%:
 	BUILD=$(BUILD) scripts/scan_flush.sh $*
+
+# The floorplan and scan check of each level of revision A, on its floorplan
+# and placed databases (the ECO levels start from the routed base)
+$(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%:
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
 $(addprefix vt-share-,$(CHECK_LEVELS)): vt-share-%:
 	LEVEL=$* BUILD=$(BUILD) openroad -no_init -exit -threads 1 scripts/vt_share.tcl

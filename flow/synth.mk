@@ -10,7 +10,7 @@ synth_design_saa_bank := designs/saa_bank.json
 synth_blackboxes_saa := saa_front saa_bank
 
 # ABC maps for delay at the core_clk period, without the platform's adder map, and picks SLVT only where a path needs it
-SYNTH_PERIOD_PS ?= 1000
+SYNTH_PERIOD_PS ?= 909
 SYNTH_VT ?= LVT RVT SLVT
 
 .PHONY: synth $(addprefix synth-,$(LEVELS))

@@ -11,18 +11,19 @@ top_layer = "M7"
 
 # Static drop power: the requirements take 2.5 mW per 128x64 counter macro
 # and 1.5 mW per 64x64 window macro. The SRAM Liberty already gives each
-# macro about 5.5 mW in the workload (its two clock pins at 1 GHz), and a
+# macro about 5.9 mW in the workload (its two clock pins at 1.1 GHz), and a
 # [power] macro_mw is added to that figure, not put in its place, so none is
 # set: the drop is judged at the Liberty's power, above the requirements'
 # estimates. Each partition counts at its own run's power.
 
 [timing]
-max_delay_ns = 1.0                 # a crossing or asynchronous input is bounded by one core_clk period
+max_delay_ns = 0.909               # a crossing or asynchronous input is bounded by one core_clk period
 
+# Speed grade of 1.1 GHz: 909 ps at SS, which covers the 1.0 GHz grade
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
@@ -36,6 +37,8 @@ name = ["core_clk", "reg_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outside delays stay in ns at the faster grade, so each inside share loses the whole 91 ps
 
 # toggle link: flit and valid in, credit out
 [[timing.port]]

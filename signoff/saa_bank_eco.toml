@@ -14,14 +14,21 @@ sdc = ["constraints/saa_bank/func.sdc"]
 name = "shift"
 sdc = ["constraints/saa_bank/shift.sdc"]
 
-# Updates, dump credits and dump records: 400 ps inside each level
+# Updates and dump credits: 360 ps inside each level
 [[timing.port]]
-name = ["upd_*", "dmp_*"]
+name = ["upd_*", "dmp_free"]
 modes = ["func"]
-input_ns = [0.0, 0.570]
-output_ns = [0.0, 0.570]
+input_ns = [0.0, 0.519]
+output_ns = [0.0, 0.519]
 
-# Synchronized core reset from the top: 570 ps inside for its fanout
+# Dump records and their pops: 400 ps inside the bank, 479 ps in the top's egress
+[[timing.port]]
+name = ["dmp_valid", "dmp_data*", "dmp_pop"]
+modes = ["func"]
+input_ns = [0.0, 0.479]
+output_ns = [0.0, 0.479]
+
+# Synchronized core reset from the top: 479 ps inside for its fanout
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["func"]

@@ -9,10 +9,11 @@ ir_drop_pct = 0.5                  # the partition's share of 3% per rail; the t
 [routing]
 top_layer = "M6"
 
+# Speed grade of 1.1 GHz: 909 ps at SS, which covers the 1.0 GHz grade
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]

@@ -26,21 +26,21 @@ name = ["pst_*"]
 modes = ["func"]
 input_ns = [0.0, 0.450]
 
-# Updates, dump credits and configuration: 400 ps inside each level
+# Updates, dump credits and configuration: 360 ps inside each level
 [[timing.port]]
 name = ["upd_*", "dmp_*", "cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.570]
-output_ns = [0.0, 0.570]
+input_ns = [0.0, 0.519]
+output_ns = [0.0, 0.519]
 
-# Window totals: 300 ps inside the front, 670 ps in the top
+# Window totals: 230 ps inside the front, 649 ps in the top
 [[timing.port]]
 name = ["win_*"]
 modes = ["func"]
-input_ns = [0.0, 0.670]
-output_ns = [0.0, 0.670]
+input_ns = [0.0, 0.649]
+output_ns = [0.0, 0.649]
 
-# Synchronized core reset from the top: 570 ps inside for its fanout
+# Synchronized core reset from the top: 479 ps inside for its fanout
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["func"]

@@ -1,7 +1,7 @@
 # saa functional mode
 
 # Clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period 909 [get_ports core_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [get_clocks {core_clk reg_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk reg_clk}]
@@ -60,9 +60,9 @@ for {set chain 0} {$chain < 26} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside -max 400 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_outside -max 363 [get_ports $core_scan_inputs]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
-set_output_delay {*}$core_outside -max 400 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -max 363 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
 set_input_delay {*}$reg_outside -max 4000 [get_ports {scan_in[26]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[26]}]
@@ -70,12 +70,12 @@ set_output_delay {*}$reg_outside -max 4000 [get_ports {scan_out[26]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[26]}]
 
 # Bound the asynchronous resets to one core_clk period on the way to their synchronizers, without a hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Bound the request, acknowledge and held data crossings between the two asynchronous clocks to one core_clk period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # Drop hold between the asynchronous clocks, since the receiving synchronizer or the handshake covers it
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

@@ -49,7 +49,7 @@ set_output_delay {*}$reg_outside -min 0 [get_ports $reg_outputs]
 # clocks are stopped, so they stay asynchronous inputs in this mode. Bound
 # them to one core_clk period through the synchronizer bypass, with no hold
 # or removal check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Crossings between the clocks
@@ -59,8 +59,8 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 # data crossings to one core_clk period as in functional mode. The bound
 # starts at the registers, so that scan_en, one tester waveform timed against
 # core_clk, keeps its ordinary check at the shift enables of chain 26.
-set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks reg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks reg_clk]
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [get_clocks core_clk]
 # Drop hold between the registers of the two clocks, since a shift never crosses them and a capture pulses one clock only
 set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [all_registers -clock reg_clk] -to [get_clocks core_clk]

@@ -1,7 +1,7 @@
 # saa_bank functional mode
 
 # Clock
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period 909 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -24,25 +24,26 @@ set outside [at_mean_arrival core_clk]
 
 # Updates from the front
 set update_inputs [get_ports {upd_valid upd_op[*] upd_addr[*] upd_inc[*]}]
-set_input_delay {*}$outside -max 570 $update_inputs
+set_input_delay {*}$outside -max 519 $update_inputs
 set_input_delay {*}$outside -min 0 $update_inputs
-set_output_delay {*}$outside -max 570 [get_ports dmp_free]
+set_output_delay {*}$outside -max 519 [get_ports dmp_free]
 set_output_delay {*}$outside -min 0 [get_ports dmp_free]
 
-# Dump records to the top
+# Dump records to the top's egress, with 40 ps more inside the bank, where
+# the dump registers spread along the SRAM pairs
 set dump_outputs [get_ports {dmp_valid dmp_data[*]}]
-set_output_delay {*}$outside -max 570 $dump_outputs
+set_output_delay {*}$outside -max 479 $dump_outputs
 set_output_delay {*}$outside -min 0 $dump_outputs
-set_input_delay {*}$outside -max 570 [get_ports dmp_pop]
+set_input_delay {*}$outside -max 479 [get_ports dmp_pop]
 set_input_delay {*}$outside -min 0 [get_ports dmp_pop]
 
-# Synchronized core reset, which keeps 570 ps inside for its fanout
+# Synchronized core reset, which keeps 479 ps inside for its fanout
 set_input_delay {*}$outside -max 400 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
-# Scan, at 40% of the period
+# Scan, at 40% of the 909 ps period
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 400 $scan_inputs
+set_input_delay {*}$outside -max 363 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 363 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

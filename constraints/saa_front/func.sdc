@@ -1,7 +1,7 @@
 # saa_front functional mode
 
 # Clock
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period 909 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -31,33 +31,33 @@ set_input_delay {*}$outside -min 0 $sideband_inputs
 
 # Bank updates and dump credits
 set update_outputs [get_ports {upd_valid[*] upd_op[*] upd_addr[*] upd_inc[*]}]
-set_output_delay {*}$outside -max 570 $update_outputs
+set_output_delay {*}$outside -max 519 $update_outputs
 set_output_delay {*}$outside -min 0 $update_outputs
-set_input_delay {*}$outside -max 570 [get_ports {dmp_free[*]}]
+set_input_delay {*}$outside -max 519 [get_ports {dmp_free[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {dmp_free[*]}]
 
-# Window totals, which leave the top 670 ps to cross the bank column
+# Window totals, which leave the top 649 ps to cross the bank column
 set window_outputs [get_ports {win_valid win_close win_excluded win_domain[*] win_total[*]}]
-set_output_delay {*}$outside -max 670 $window_outputs
+set_output_delay {*}$outside -max 649 $window_outputs
 set_output_delay {*}$outside -min 0 $window_outputs
-set_input_delay {*}$outside -max 670 [get_ports win_done]
+set_input_delay {*}$outside -max 649 [get_ports win_done]
 set_input_delay {*}$outside -min 0 [get_ports win_done]
 
 # Configuration requests
 set config_inputs [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set config_outputs [get_ports {cfg_ack cfg_rdata[*] cfg_ready}]
-set_input_delay {*}$outside -max 570 $config_inputs
+set_input_delay {*}$outside -max 519 $config_inputs
 set_input_delay {*}$outside -min 0 $config_inputs
-set_output_delay {*}$outside -max 570 $config_outputs
+set_output_delay {*}$outside -max 519 $config_outputs
 set_output_delay {*}$outside -min 0 $config_outputs
 
-# Synchronized core reset, which keeps 570 ps inside for its fanout
+# Synchronized core reset, which keeps 479 ps inside for its fanout
 set_input_delay {*}$outside -max 400 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
-# Scan, at 40% of the period
+# Scan, at 40% of the 909 ps period
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 400 $scan_inputs
+set_input_delay {*}$outside -max 363 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 363 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

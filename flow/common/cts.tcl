@@ -103,7 +103,7 @@ puts [format "clock: core_clk insertion %.1f ps at SS, target %d ps" $mean $cloc
 
 # repair slew and load, then setup at SS and hold at both corners
 repair_design {*}[repair_design_options]
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin [setup_margin cts] -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 
 # Legalize, and leave every cell in its row's orientation. optimize_mirroring

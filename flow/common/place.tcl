@@ -40,7 +40,7 @@ if {![check_setup -verbose -unconstrained_endpoints]} {
 estimate_parasitics -placement
 repair_design {*}[repair_design_options]
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin [setup_margin place] -repair_tns 100 -max_passes 10
 
 # Lift the partial blockages over the SRAM pin channels, because the detailed
 # placer takes them as hard and the hold buffers will need the room.

@@ -57,7 +57,7 @@ global_route -end_incremental {*}$route_options -congestion_report_file $build_d
 # the level's margin here, because global-route parasitics read hold up to
 # 9 ps better than the extracted layout does.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin [setup_margin route] -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin [expr {$hold_margin + 5}] -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement

@@ -84,6 +84,16 @@ proc repair_design_options {} {
   return {}
 }
 
+# Return the setup margin in ps that repair_timing aims for at a stage
+# (place, cts or route). A level sets setup_margins to cover what the later
+# stages take from setup; without it every repair aims at zero.
+proc setup_margin {stage} {
+  if {[info exists ::setup_margins] && [dict exists $::setup_margins $stage]} {
+    return [dict get $::setup_margins $stage]
+  }
+  return 0
+}
+
 # Pad the level's combinational cells in detailed placement, if it asks,
 # so that neighbouring pins leave the router room. Flops, clock gates and
 # taps keep no padding.

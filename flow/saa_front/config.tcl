@@ -30,6 +30,10 @@ set place_density 0.62
 # took a buffer.
 set min_clock_layer M4
 set hold_margin 5
+# Setup is repaired with margin before routing, because at 909 ps the tree
+# took up to 61 ps of setup from the placed loop paths of the bank before its
+# repair, and routing and extraction took about 20 ps more in release 1.1.
+set setup_margins {place 25 cts 20 route 10}
 
 # routing
 # The global router keeps half of M2 and 30% of M3 back for pin access, and
