@@ -7,7 +7,10 @@ keeps each fault that could be shown with a failing case, how serious it is,
 how the design answers it, and the test or run that covers it. Rows R1 to R15
 come from the first review of the plan and rows S1 and S2 from a second
 reading. Rows B1 to B9 come from a review of revision B that read only the
-requirements, the specification and the interface. Where one of their fixes
+requirements, the specification and the interface. The second table, after
+the first, keeps the findings on the two plans for release 2.0; its ids are
+those of that review, so its S1 to S3 are not the S1 and S2 of the first
+table. Where one of their fixes
 says what the RTL does, that was read from the RTL afterwards. A row's cover
 names a bench run (``saa_tb`` with its plusargs) or a flow run, and its state
 says whether that run has been made and passed.
@@ -393,3 +396,106 @@ says whether that run has been made and passed.
        ``registers`` read ``ID`` as 0x5AA0_0140, where the revision A test
        ``registers`` reads 0x5AA0_0040. Passed at every level of both
        revisions (r14, r15, r17).
+
+Release 2.0
+-----------
+
+Two plans for the release after 1.1 were each read against the requirements
+and the plan alone. The first, a smaller outline on the same function, was
+withdrawn after A1, and its findings A1 to A6 stay as bounds on any later
+outline. Release 2.0 is the second plan, the 1.1 GHz speed grade of the
+specification's section Speed grades, and S1 to S3 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A register stage on ``win_*`` or in the egress, which a first speed
+       plan allowed, makes a close with two flits queued ahead of it reach
+       its first record in cycle 15, or 16 with both stages. The bench's
+       largest latency can still read 13 where no run queues flits ahead of
+       a close.
+     - serious
+     - No cycle count changes. The pipeline keeps its stages, and the top's
+       crossing gains 70 ps from a new split of the ``win_*`` budget: 230 ps
+       inside the front, whose F5 registers sit on its east edge, and 649 ps
+       in the top (specification, section Port budgets).
+     - the bench's ``window_latency_cycles`` at most 14, and the
+       specification's latency derivation, which is unchanged; flat timing
+       of the ``win`` crossing. Not yet run at 909 ps on a routed build.
+   * - S2
+     - Port shares at 909 ps were first given before uncertainty (459 ps
+       for the toggle input). A front budget split from 459 ps makes the
+       flat path 450 + 459 + 30 = 939 ps in a 909 ps cycle, so each level
+       passes alone and flat timing fails by 30 ps.
+     - serious
+     - Every inside share is stated after the 30 ps (429, 479, 479, 329 and
+       379 ps), and the front's link and sideband budgets are derived from
+       them: 379 ps inside for ``tgl_valid`` and ``tgl_flit``, 429 ps for
+       ``tgl_credit`` and ``pst_*``.
+     - flat timing of the whole design at SS; the sign-off's setup slack at
+       every level. Not yet run at 909 ps on a routed build.
+   * - S3
+     - The power and drop figures looked inconsistent: 5.9 mW a counter
+       macro is 2.36 times the requirements' 2.5 mW, and at that power a
+       bank drop of 0.36% at the requirements' basis would reach 0.65% to
+       0.78%.
+     - minor
+     - Release 1.1's drops are already at the SRAM Liberty's 5.38 mW a
+       counter macro (bank 58.2 mW), so 5.92 mW at 1.1 GHz raises them by
+       about a tenth. The own drop checks scale the requirements' estimates
+       to the clock, 2.75 mW and 1.65 mW a macro.
+     - the sign-off's static drop at every level; the own drop check. Not
+       yet run at 909 ps on a routed build.
+   * - A1
+     - The smaller outline needs start utilizations of about 55% (front)
+       and 58% (bank), where the requirements give 50% and 46%. At 50% and
+       46%, with a full-height front, one bank column, a macro row of at
+       least 134 um and an aspect of 1.3 to 1.5, the smallest die is about
+       74,000 um2, and about 69,500 um2 with 2 um channels between banks.
+     - serious
+     - Withdrawn: the outline stays at the RTL freeze's.
+     - the floorplan check of each level (start utilization), part of
+       ``make checks``
+   * - A2
+     - At 36 x 283.6 um the front's routed cells (6,608 um2 in release 1.1)
+       fill 64.7% of its core, where release 1.1 (run r17) signed off at 57%, in the
+       wire-bound block.
+     - serious
+     - Withdrawn with A1.
+     - none
+   * - A3
+     - An 8 um SRAM pair channel (269 um2) holds 226 um2 of slice flops,
+       logic and hold buffers (84%), and its 290 nets take 75% of its
+       vertical tracks.
+     - minor
+     - Withdrawn with A1. A later outline keeps the slices in the south
+       half.
+     - none
+   * - A4
+     - The first shapes were off the row and site grid (63.2 um is 234.07
+       rows, 136 um is 2,518.5 sites).
+     - minor
+     - Withdrawn with A1.
+     - none
+   * - A5
+     - The ECOs' frozen base moves when the outline moves, so the 300-cell
+       count must be taken against the new routed base.
+     - minor
+     - Each ECO's frozen reference is the routed base of the release that
+       carries it, which release 2.0 keeps for the speed grade.
+     - the frozen check of both ECO configurations
+   * - A6
+     - The plan divided start cells by die areas, so release 1.1 read 44.5%
+       and 48.5% where its floorplans, which divide by the core, give 45.5%
+       and 50%.
+     - minor
+     - Withdrawn with A1. Utilizations are of the core, with start or
+       routed named.
+     - the floorplan check of each level

@@ -4,8 +4,9 @@ Integration notes
 The SAA counts the net toggles of one processor quadrant into per-bin
 counters held in SRAM, and sends per-domain window records and counter dumps
 to the trace unit. It is delivered as one hard macro, ``saa``, in ASAP7 at
-1.0 GHz, with one ``saa_front`` and four ``saa_bank`` partitions hardened
-inside it, and in two revisions that share their ports and outline.
+1.1 GHz (909 ps at SS), which covers the 1.0 GHz grade, with one
+``saa_front`` and four ``saa_bank`` partitions hardened inside it, and in
+two revisions that share their ports and outline.
 
 The chip has four SAAs, one for each processor quadrant. Each is placed with
 its west edge facing the processor array and its east edge facing the trace
@@ -88,9 +89,12 @@ die and leaves only the pins open, so no chip wire can cross the SAA.
 Clocks and budgets
 ------------------
 
-``core_clk`` runs at 1.0 GHz and ``reg_clk`` at 100 MHz, and they are
-asynchronous. The budgets count from the mean clock arrival at the SAA's
-port registers, and the chip must deliver its side within them. Both
+``core_clk`` runs at up to 1.1 GHz (909 ps at SS) and ``reg_clk`` at
+100 MHz, and they are asynchronous. The budgets count from the mean clock
+arrival at the SAA's port registers, and the chip must deliver its side
+within them. They are the same figures in ns at 1.1 GHz and 1.0 GHz, so the
+SAA's inside share is 91 ps smaller at the faster grade, and a build that
+meets 909 ps meets 1,000 ps (Specification, section Speed grades). Both
 revisions have the same budgets.
 
 ===========  =========  ==============  ===============
@@ -324,7 +328,7 @@ shift mode and by flat timing. If you time scan shift on the chip, give
 ``scan_en`` and ``scan_mode`` the scan budget of Clocks and budgets.
 
 **Asynchronous resets and the two clocks.** ``core_rst_n`` and ``reg_rst_n``
-are bounded to 1,000 ps on their way to the synchronizers, and so is every
+are bounded to 909 ps on their way to the synchronizers, and so is every
 path between ``core_clk`` and ``reg_clk`` registers, with no hold or removal
 check across. Hold each reset low for at least two cycles of its own clock
 with both clocks running, and in test change it only while both clocks are

@@ -18,7 +18,7 @@ Ports
 ======================  =====  =====  ==========================================
 Port                    Dir    Width  Function
 ======================  =====  =====  ==========================================
-``core_clk``            in     1      core clock, 1.0 GHz
+``core_clk``            in     1      core clock, up to 1.1 GHz (909 ps)
 ``reg_clk``             in     1      register port clock, 100 MHz, asynchronous
 ``core_rst_n``          in     1      core reset, active low, asynchronous
 ``reg_rst_n``           in     1      register port reset, active low, asynchronous

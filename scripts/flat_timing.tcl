@@ -315,10 +315,11 @@ if {[llength $violated]} {
 if {$unannotated > 0} {
   lappend problems "$unannotated drivers have no parasitics"
 }
-# The levels' means must lie within 50 ps of each other, because the port
-# budgets of every level count from its own mean arrival.
-if {$spread > 50.0} {
-  lappend problems [format "the levels' mean core_clk arrivals differ by %.1f ps, more than 50 ps" $spread]
+# The levels' means must lie within 45 ps (5% of the 909 ps period) of each
+# other, because the port budgets of every level count from its own mean
+# arrival.
+if {$spread > 45.0} {
+  lappend problems [format "the levels' mean core_clk arrivals differ by %.1f ps, more than 45 ps" $spread]
 }
 if {[llength $problems]} {
   fail [join $problems "; "]

@@ -29,16 +29,6 @@ if {![file exists $database]} {
 
 read_db $database
 read_corners slow
-# after the tree, the SDC propagates the clocks and counts the port budgets
-# from the mean register arrival
-set propagated [expr {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)}]
-if {$propagated} {
-  set ::clock_tree_built 1
-  set clocks propagated
-} else {
-  set clocks "ideal"
-}
-read_constraints
 set_wire_parasitics
 # clock wires as the flow estimates them, on M5 where the tree is routed
 set_wire_rc -clock -layer M5
@@ -48,6 +38,19 @@ if {[info exists ::env(SPEF)]} {
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"
+}
+# After the tree the SDC propagates the clocks and counts the port budgets
+# from the mean register arrival, so it is read once the parasitics are in.
+set propagated [expr {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)}]
+if {$propagated} {
+  set ::clock_tree_built 1
+  set clocks propagated
+} else {
+  set clocks "ideal"
+}
+read_constraints
+if {![info exists ::env(SPEF)]} {
+  estimate_parasitics -placement
 }
 
 # Fold a pin or port name to its register or port class.
