@@ -92,12 +92,13 @@ $(call eco_build,$(1))/stamps/5_route: FORCE $(call eco_build,$(1))/netlist_patc
 $(call eco_build,$(1))/5_route.odb: $(call eco_build,$(1))/stamps/5_route
 	$(call eco_stage,$(1),5_route,,eco_patch,$(ROUTE_THREADS_$(1)))
 
-# Repair on the extracted layout, in the flow's own repair stage
+# Repair on the extracted layout, in the flow's own repair stages
 $(call eco_build,$(1))/stamps/5_eco: FORCE $(call eco_build,$(1))/5_route.odb
-	$$(call content_stamp,$$@,$(call eco_build,$(1))/5_route.odb $(call eco_level_inputs,$(1)) flow/common/eco.tcl \
-	  flow/common/extract.tcl flow/common/parasitics.tcl,$(1)$(if $(ROUTE_THREADS_$(1)), threads $(ROUTE_THREADS_$(1))))
+	$$(call content_stamp,$$@,$(call eco_build,$(1))/5_route.odb $(call eco_level_inputs,$(1)) $(call shift_sdc,$(1)) flow/common/eco.tcl \
+	  flow/common/eco_util.tcl flow/common/eco_shift.tcl flow/common/extract.tcl flow/common/parasitics.tcl,$(1)$(if $(ROUTE_THREADS_$(1)), threads $(ROUTE_THREADS_$(1))))
 $(call eco_build,$(1))/5_eco.odb: $(call eco_build,$(1))/stamps/5_eco
 	$(call eco_stage,$(1),5_eco,,eco,$(ROUTE_THREADS_$(1)))
+	$(call eco_stage,$(1),5_eco_shift,SDC=$(call shift_sdc,$(1)),eco_shift,$(ROUTE_THREADS_$(1)))
 
 # Fill, GDS, netlist and SPEF in the flow's final stage, then the count of
 # added and moved cells against the budget

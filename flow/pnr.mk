@@ -127,12 +127,14 @@ $(BUILD)/$(1)/stamps/5_route: FORCE $(BUILD)/$(1)/4_cts.odb
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/5_route
 	$(call openroad_stage,$(1),5_route,,route,$(ROUTE_THREADS_$(1)))
 
-# Slew, setup and hold repaired on the extracted layout, and routed again
+# Slew, setup and hold repaired on the extracted layout, and routed again;
+# then hold in scan shift on the shift endpoints
 $(BUILD)/$(1)/stamps/5_eco: FORCE $(BUILD)/$(1)/5_route.odb
-	$$(call content_stamp,$$@,$(BUILD)/$(1)/5_route.odb $(call level_inputs,$(1)) flow/common/eco.tcl \
-	  flow/common/extract.tcl flow/common/parasitics.tcl,$(1)$(if $(ROUTE_THREADS_$(1)), threads $(ROUTE_THREADS_$(1))))
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/5_route.odb $(call level_inputs,$(1)) $(call shift_sdc,$(1)) flow/common/eco.tcl \
+	  flow/common/eco_util.tcl flow/common/eco_shift.tcl flow/common/extract.tcl flow/common/parasitics.tcl,$(1)$(if $(ROUTE_THREADS_$(1)), threads $(ROUTE_THREADS_$(1))))
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/stamps/5_eco
 	$(call openroad_stage,$(1),5_eco,,eco,$(ROUTE_THREADS_$(1)))
+	$(call openroad_stage,$(1),5_eco_shift,SDC=$(call shift_sdc,$(1)),eco_shift,$(ROUTE_THREADS_$(1)))
 
 $(BUILD)/$(1)/stamps/6_final: FORCE $(BUILD)/$(1)/5_eco.odb $(if $(filter saa,$(1)),$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.odb))
 	$$(call content_stamp,$$@,$(BUILD)/$(1)/5_eco.odb $(call level_inputs,$(1)) flow/common/finish.tcl \

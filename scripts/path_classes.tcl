@@ -56,9 +56,9 @@ if {![info exists ::env(SPEF)]} {
 # Fold a pin or port name to its register or port class.
 proc class_name {pin} {
   set name [get_full_name $pin]
-  if {[get_cells -quiet -of_objects $pin] eq ""} {
+  if {[get_property $pin is_port]} {
     regsub -all {\[[0-9]+\]} $name {[*]} name
-    return "port:$name"
+    return $name
   }
   # drop the pin, the flop's type suffix and every index
   regsub {/[^/]+$} $name {} name

@@ -37,7 +37,11 @@ set hold_margin 5
 # Setup is repaired with margin before routing, because at 909 ps the tree
 # took up to 61 ps of setup from the placed loop paths of the bank before its
 # repair, and routing and extraction took about 20 ps more in release 1.1.
-set setup_margins {place 25 cts 20 route 10}
+set setup_margins {place 25 cts 20 route 25}
+# The bank's loop reads 6 to 8 ps lower in the sign-off than in the flow's
+# extraction, and the detailed route moved it from +10.5 ps at global route
+# to +3.0 ps once, and to +41.1 ps another time (r18), so the global-route
+# repair aims at 25 ps here.
 
 # routing
 # The global router keeps half of M2 and 30% of M3 back for pin access, and

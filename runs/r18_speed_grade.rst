@@ -1,0 +1,155 @@
+r18: the 1.1 GHz speed grade, measured and closed on a dev build
+================================================================
+
+This run builds every level of both revisions at ``core_clk`` = 909 ps
+(1.1 GHz at SS, 0.63 V, 100 C) on the dev build folder, from commit
+``887e00e`` on: the locked limits at 909 ps, every design file at
+0.909 ns, the SDCs at 909 ps with the port budgets of the specification's
+section Port budgets, synthesis mapped at 909 ps. Everything else is
+release 1.1's: the RTL, the outline, the clock trees, the grid and the
+ECO patches. Figures are setup at SS in mode ``func`` unless a row says
+otherwise, and the path classes come from ``scripts/path_classes.tcl``
+(worst path to each of up to 5,000 endpoints, grouped by start and end
+register or port, with cell and wire delay and the Vt of the cells on the
+class's worst path: L, R and SL are the kit's LVT, RVT and SLVT).
+
+Measurement: release 1.1's flow at 909 ps
+-----------------------------------------
+
+Synthesis at 909 ps, placement with scan flops and clock gates, and the
+tree with its repair, each level alone, with release 1.1's repair settings
+(every setup repair aims at zero slack). The top was placed against
+release 1.1's partition views (run r16), since the partitions had not been
+built again yet; its port paths into the partitions are read through
+those views. 5% OCV and the 30 ps of setup uncertainty are in every
+figure.
+
+=========  ===============  =====================  ===============
+Level      placed (ideal    tree, before and       SLVT share,
+           clocks)          after its repair       placed
+=========  ===============  =====================  ===============
+saa_bank   -3.5 ps          -61.1 ps, +5.8 ps      4.1%
+saa_front  -3.6 ps          --, +1.0 ps            6.0%
+saa        -16.7 ps         --, -9.4 ps            4.0%
+=========  ===============  =====================  ===============
+
+The bank, placed (classes within 100 ps of the worst)::
+
+    slack_ps endpoints  cells   cell_ps   wire_ps  Vt L/R/SL/other  class
+        -3.5       640     18     739.1      42.4  3/13/2/0         loop_from_sum -> g_sram[*].u_sram.write_data[*]
+        49.1       172      4     176.0      28.1  3/1/0/0          dmp_data[*] -> dmp_data[*]
+
+The loop's worst path: ``loop_from_sum`` (72 ps clock to output), three
+buffer levels of the forward select's 640-bit fanout (143 ps), the select
+AND-OR (96 ps), the 40-bit add's carry (AND3 x 3, OR5, NOR3: 300 ps), the
+saturation and clear select (170 ps) and the write data AND-OR (37 ps).
+Thirteen of its 18 cells are RVT and two SLVT. Before its repair the tree
+took 58 ps from it (-61.1 ps), and the tree's repair, which aims at zero,
+left +5.8 ps (16 cells, 3/12/1). In release 1.1 the routed and extracted
+layout read about 15 ps below the tree's repair, and the sign-off about
+6 ps below that (r16, r17).
+
+The front, placed::
+
+    slack_ps endpoints  cells   cell_ps   wire_ps  Vt L/R/SL/other  class
+        -3.6        80     20     758.7      11.7  1/19/0/0         head_mask[*] -> f2_block_base[*]
+         1.2       381     11     366.3      82.6  3/3/5/0          core_rst_n -> u_tables.map[*]
+         5.9         1      4     131.1       4.8  3/1/0/0          win_valid -> win_valid
+         6.6         1     11     378.7      58.5  4/3/4/0          core_rst_n -> u_scheduler.running
+        11.5        32     12     364.1      75.0  3/4/5/0          core_rst_n -> u_config.overrun_count[*]
+
+and after the tree's repair::
+
+         1.0       384     10     297.5     100.7  2/2/6/0          core_rst_n -> u_tables.map[*]
+         1.9        32     11     315.8      84.1  3/3/5/0          core_rst_n -> u_config.malformed_count[*]
+         3.6        14     15     686.6      24.8  1/14/0/0         head_mask[*] -> f2_at_least[*]
+
+Two classes: the F2 prefix count of the mask (``head_mask`` to the slot
+bases, 20 cells, 19 of them RVT), and the synchronized reset's fanout to
+every register, which has 479 ps inside the front at 909 ps where it had
+570 ps. The ``win_*`` outputs, at 230 ps inside, pass at +5.9 ps placed
+and gain the tree's insertion after it.
+
+The top, after the tree's repair, against release 1.1's partition views::
+
+    slack_ps endpoints  cells   cell_ps   wire_ps  Vt L/R/SL/other  class
+        -9.4         8      2      24.8       0.8  0/0/2/0          u_front -> scan_out[*]
+        -3.3         4      8     280.3      61.9  7/1/0/0          u_bank3 -> scan_out[*]
+         2.5        18     13     711.1      21.1  2/11/0/0         draining -> response_data[*]
+         6.8       237     12     698.2      33.0  2/4/6/0          u_window.drain_count[*] -> egr_data[*]
+        10.9         1      1      39.3       1.9  1/0/0/0          tgl_valid -> u_front
+        27.7        64     17     682.6      17.0  3/13/1/0         u_window.sum_domain[*] -> u_window.sum_word[*]
+
+The scan outputs in mode ``func`` (363 ps outside, 40% of the period)
+read the partitions' chain ends through views whose scan outputs were
+built for 400 ps; the register port's read data and the egress record
+fill (329 ps inside) are the top's own classes, mostly RVT.
+
+Every level's worst class was within 17 ps of zero before routing, with
+SLVT at 4% to 6% of the cells. None needs a change of RTL or of cycle
+count; the cause common to all three is that every setup repair aimed at
+zero, while the tree, the global route and the extraction each take some
+slack afterwards.
+
+Attempt 1: setup repaired with margin before routing
+----------------------------------------------------
+
+Each level's repair now aims for a setup margin of 25 ps at placement,
+20 ps after the tree and 10 ps on global-route parasitics
+(``setup_margins`` in ``flow/LEVEL/config.tcl``). The repair chooses
+between Vt swaps, sizing and buffering on the failing paths; SLVT stays
+well inside 35% of each level's cells.
+
+saa_bank, stage by stage::
+
+    saa_bank 3_place wns_ps 24.2 tns_ps 0.0 utilization_pct 44.64 cells 13322 slvt_pct 5.8
+    4_1_cts: setup wns 23.1 ps, hold wns 5.0 ps
+    global route before repair: -47.8 ps; after: +10.0 ps (98 cells resized, 73 of them by Vt)
+    5_eco: routed layout as extracted, setup wns 41.1 ps tns 0.0 ps, hold wns 8.2 ps, 0 slew violations
+    saa_bank 6_final wns_ps 41.1 tns_ps 0.0 utilization_pct 45.70 cells 13811 slvt_pct 6.1
+
+The routed loop class (SPEF of the final layout, clocks as built)::
+
+    slack_ps endpoints  cells   cell_ps   wire_ps  Vt L/R/SL/other  class
+        41.1       640     17     631.5      96.8  1/10/6/0         loop_from_sum -> g_sram[*].u_sram.write_data[*]
+       109.8         1      4     418.9      16.2  0/4/0/0          sum_load -> u_datapath.u_capture_gate
+       126.0         1      3     177.4       3.4  1/2/0/0          upd_valid -> b0_valid
+       130.3       173      4     196.7      10.7  3/1/0/0          dmp_data[*] -> dmp_data[*]
+
+Global-route parasitics read the loop 58 ps worse than the placement
+estimate, and the extracted layout 31 ps better than global route.
+
+The first sign-off of this bank (``signoff run signoff/saa_bank.toml``)
+failed on two items and the record:
+
+- hold in mode ``shift``: ``scan_en`` to
+  ``g_sram[7].u_sram.write_data[57]`` SE at -2.3 ps (SS), -7.1 ps (TT)
+  and -5.6 ps (FF), 2 to 6 endpoints. The shift enables are repaired only
+  before routing (``shift.tcl``, 10 ps on placement estimates); the capture
+  flop hangs on the gated sum clock, which routing made 21 ps later than
+  the mean arrival that the input delay counts from. The flow's own
+  extraction read this path at +0.8 ps, so routing took about 9 ps and the
+  sign-off, which also times TT, 6 to 8 ps more.
+- static drop on VSS: 0.868% against 0.5%, 6.08 mV at
+  ``clkbuf_1_0__f_core_clk_regs`` (28.19, 35.64), a BUFx16f of the tree on
+  the row right under SRAM 1's placement halo. The core grid's M5 straps
+  stopped at y = 35.123 um, 0.5 um short of that row's VSS rail at
+  35.64 um, because the SRAM grid's halo, which the core grid keeps out of,
+  was the placement halo (1.08 um). The rail was fed only along M1 and M2
+  from the channels between SRAM pairs. VDD read 0.36%.
+- record: the period, power and slack moved, as expected at 909 ps.
+
+Both are fixed at their cause, and the bank is built again from its grid:
+
+- ``flow/common/eco_shift.tcl``: after the repair on the extracted layout,
+  the layout is read in mode ``shift``; if an SI or SE pin or a scan output
+  misses 10 ps (the func margin and 5 ps, since the sign-off read the
+  worst SE pin 6 to 8 ps below the flow's extraction), hold is repaired on
+  those endpoints alone and the changed nets are routed again. On a copy of
+  this bank's layout it added one cell and raised the shift hold from
+  +0.8 ps to +8.3 ps (with a 5 ps margin, before it was raised to 10 ps).
+  The procedures that both repair stages use moved to
+  ``flow/common/eco_util.tcl``.
+- ``flow/saa_bank/pdn.tcl``: the SRAM grid's halo is 0.27 um in y, so the
+  core's M5 straps now end at y = 36.324 um and cross the rails of the rows
+  next to each SRAM's placement halo. The placement halo stays 1.08 um.
