@@ -153,3 +153,95 @@ Both are fixed at their cause, and the bank is built again from its grid:
 - ``flow/saa_bank/pdn.tcl``: the SRAM grid's halo is 0.27 um in y, so the
   core's M5 straps now end at y = 36.324 um and cross the rails of the rows
   next to each SRAM's placement halo. The placement halo stays 1.08 um.
+
+The bank built again with the grid and repair changes above (its
+global-route repair at 25 ps, after a build at 10 ps read +3.0 ps once
+extracted)::
+
+    saa_bank 3_place wns_ps 28.8 tns_ps 0.0 utilization_pct 44.71 cells 13406 slvt_pct 5.3
+    4_1_cts: setup wns 20.8 ps, hold wns 5.0 ps
+    5_route: at global route, setup wns -39.9 ps, hold wns 5.4 ps
+    5_route: after repair, setup wns 25.1 ps, hold wns 10.0 ps
+    5_eco: routed layout as extracted, setup wns 25.2 ps tns 0.0 ps, hold wns -8.0 ps, 0 slew violations
+    5_eco: kept round 1, setup wns 25.3 ps, hold wns 7.3 ps
+    5_eco_shift: repaired layout as extracted, mode shift, hold wns 8.6 ps
+    5_eco_shift: kept round 1, hold wns 11.9 ps in mode shift (117 cells new or resized)
+    saa_bank 6_final wns_ps 25.3 tns_ps 0.0 utilization_pct 46.06 cells 14230 slvt_pct 6.3
+
+    slack_ps endpoints  cells   cell_ps   wire_ps  Vt L/R/SL/other  class
+        25.3       640     15     635.3      98.3  1/8/6/0          loop_from_sum -> g_sram[*].u_sram.write_data[*]
+        88.4       196      4     194.8       9.6  3/1/0/0          dmp_data[*] -> dmp_data[*]
+       109.7         1      3     179.4       3.9  1/2/0/0          upd_valid -> b0_valid
+
+saa_front, stage by stage, with the setup margins and the repair stages
+above::
+
+    saa_front 3_place wns_ps 22.3 tns_ps 0.0 utilization_pct 53.97 cells 37076 slvt_pct 6.1
+    4_1_cts: setup wns 17.7 ps, hold wns 3.8 ps
+    5_route: at global route, setup wns -60.3 ps, hold wns -4.2 ps
+    5_route: after repair, setup wns 8.7 ps, hold wns -1.6 ps
+    5_eco: routed layout as extracted, setup wns -8.6 ps tns -8.6 ps, hold wns -5.3 ps, 18 slew violations
+    5_eco: delay cell HB2xp67_ASAP7_75t_R before _56092_/B, hold at u_queue.window_done$_SDFF_PN0_/D 12.5 ps, setup 27.3 ps
+    (and 11 HB1 cells on toggle flit inputs to f0_slots, hold 10.0 to 15.1 ps after)
+    5_eco: round 1, routed layout as extracted, setup wns 3.2 ps tns 0.0 ps, hold wns 2.1 ps, 0 slew violations
+    5_eco: kept round 2, setup wns 3.2 ps, hold wns 7.1 ps, in build/saa_front/5_eco.odb
+    5_eco_shift: repaired layout as extracted, mode shift, hold wns 7.7 ps
+    5_eco_shift: kept round 1, hold wns 11.9 ps in mode shift (144 cells new or resized)
+    saa_front 6_final wns_ps 0.9 tns_ps 0.0 utilization_pct 57.97 cells 39540 slvt_pct 6.0
+
+Before the port-hold step the front's repair could not lift
+``win_done`` to ``u_queue.window_done`` above -5.3 ps at FF: the capture
+register is clocked 26 ps after the mean arrival at FF, the path has two
+cells, and the resizer reported that it could not repair all hold checks
+within the margin. Its rounds were then judged on the hold miss to its last
+digits, so the layout as routed (-8.6 ps setup, 18 slew violations) was kept
+over a round at +3.2 ps and no slew violation; the misses are now compared
+to 0.1 ps. The front reached +8.7 ps at global route against its 10 ps aim
+and read -8.6 ps once extracted; the shift round's 144 hold cells took
+2.3 ps more from its setup.
+
+Sign-off of the partitions built so far, and the top's first build
+-----------------------------------------------------------------
+
+``signoff run signoff/saa_bank.toml`` on the bank above: SIGNOFF FAIL on
+``record`` alone (28 passed), since the period, power, slack, cell area and
+wire length moved from release 1.1's figures (power 63.88 mW against
+58.20 mW). Setup, hold in both modes at SS, TT and FF, the static drop on
+both rails (the grid fix), DRC, LVS, equivalence, the bench, coverage,
+mutants and the gate-level runs all passed. A ``--record`` run of that
+bank was stopped when the bank was built again (below); it had written
+nothing.
+
+``signoff run signoff/saa_bank_eco.toml`` on the bank's ECO (1 cell added,
+1 removed, 0 moved of 300): everything passed but ``record`` and one bench
+run, in RTL and in both gate-level netlists. The revision B bench
+``+test=random +seed=9 +then=eco_dumps`` stops on its own set-up check at
+cycle 37177: at 909 ps (0.910 ns in the bench) the dump of a saturated
+word under full-rate updates of that word took its record at a single cut
+point, so the step that tests the clear left pending over several cut
+points could not begin. Every step before it passed; the steps after it in
+that run did not run. The bench stays as it stood at release 1.1 for this
+grade, so the item is listed in ``signoff/pending``, in RTL and
+gate-level form.
+
+The front's sign-off passed every check up to ``slack`` (30 of 30, setup
+and hold in both modes at all corners) before it was stopped, together
+with the top's build, for the change below.
+
+The top, built against these partitions' views, read after its tree's
+repair a -148.0 ps miss at ``u_bank3/scan_in[0]`` from ``scan_in[20]``: a
+151 ps wire with 457 ps of slew at the bank pin, where the bank's setup
+arc, extrapolated beyond its 160 ps table, read 249 ps. The bank's own
+path from ``scan_in[0]`` to the first SI pin holds two HB4 cells (105 ps
+and 109 ps at SS), one from the tree stage's hold repair in mode func and
+one from the shift round, so its setup arc rose by about 80 ps over release
+1.1's, and its hold at FF reads +48 ps. At global route the top's worst
+path was ``scan_out[5]``, 15.7 ps short, through the front's chain end, and
+the repair did not move it. Both are the same fault of the budgets: the
+top's scan ports in mode ``func`` have 40% of the period, 363 ps, which
+leaves 516 ps for the top's wire and the partition's own path together,
+while each partition also took 363 ps and so kept 516 ps for itself. The
+partitions' scan budgets in mode ``func`` are now 563 ps (316 ps inside,
+200 ps for the top's wire), in the specification's Port budgets and in
+each partition's SDC and sign-off configuration, and both partitions are
+built again from their floorplans.
