@@ -527,7 +527,9 @@ Ports                          Partition    Own share  Other side               
                                                        in the top's west strip
 ``core_rst_n``                 front, bank  479 ps     400 ps from the top's     400 ps
                                                        synchronizer
-``scan_in``, ``scan_out``      front, bank  316 ps     363 ps outside the top,   563 ps
+``scan_in``, ``scan_out``      front        456 ps     363 ps outside the top,   423 ps
+                                                       60 ps of the top's wire
+``scan_in``, ``scan_out``      bank         316 ps     363 ps outside the top,   563 ps
                                                        200 ps of the top's wire
 =============================  ===========  =========  ========================  ========
 
@@ -557,12 +559,15 @@ Port registers sit within 45 ps, 5% of the period, of their level's mean
 clock arrival at SS, so that the budgets above hold at each register.
 
 The top's scan ports get 40% of the period of their chain's clock, 363 ps on
-``core_clk`` (chain 26 is on ``reg_clk``). In mode ``func`` a partition's
-scan ports get 563 ps, so that a chain's path from the top's port through
-the top's wire to the partition's first register, or from its last register
-to the top's port, fits the 516 ps that the top's budget leaves: with 363 ps
-at the partitions too, each level passed alone and the top read the front's
-``scan_out[5]`` 15.7 ps short at global route (run r18). In scan shift both
+``core_clk`` (chain 26 is on ``reg_clk``). In mode ``func`` the partitions'
+scan ports get 423 ps (front) and 563 ps (bank), so that a chain's path from
+the top's port through the top's wire to the partition's first register, or
+from its last register to the top's port, fits the 516 ps that the top's
+budget leaves: with 363 ps at the partitions too, each level passed alone
+and the top read the front's ``scan_out[5]`` 15.7 ps short at global route
+(run r18). The front's scan pins lie on its north edge beside the top's
+scan ports, and its chain ends anywhere in its 283 um strip, while a bank's
+pins may lie 250 um from the top's ports. In scan shift both
 clocks come from the tester at 10,000 ps, and every port of every level
 gets 4,000 ps, the partitions' synchronized ``core_rst_n`` included. At the top,
 ``scan_en`` is timed against ``core_clk``, and its paths to the shift

@@ -245,3 +245,10 @@ partitions' scan budgets in mode ``func`` are now 563 ps (316 ps inside,
 200 ps for the top's wire), in the specification's Port budgets and in
 each partition's SDC and sign-off configuration, and both partitions are
 built again from their floorplans.
+
+With 563 ps at the front as well, the front's tree repair left
+``scan_out[5]`` 55.0 ps short (304 endpoints): its chain ends lie anywhere
+in its 283 um strip, while its scan pins sit on its north edge beside the
+top's scan ports. The front's scan budget is therefore 423 ps (456 ps
+inside, 60 ps for the top's wire along the north edge), and the bank's
+563 ps (its tree's repair read +31.8 ps with it).

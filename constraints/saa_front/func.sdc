@@ -57,12 +57,13 @@ set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
 # Scan. The top's scan ports take 40% of the period (363 ps), which leaves
 # 516 ps inside the top for its wire to the partition's pin and the
-# partition's own path; the partition keeps 316 ps of them, and the top 200
-# ps, since its scan ports lie on its north edge and the banks up to 250 um
-# away. At 363 ps here as well, the top read the front's scan_out[5] 15.7 ps
-# short and the bank's scan_in[0] short by its hold cells (r18).
+# partition's own path. The front's scan pins lie on its north edge beside
+# the top's scan ports, so the front keeps 456 ps of them and the top 60 ps;
+# the front's chain ends lie anywhere in its 283 um strip, and at 316 ps
+# inside its tree's repair left scan_out[5] 55 ps short. At 363 ps here, the
+# top read scan_out[5] 15.7 ps short (r18).
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 563 $scan_inputs
+set_input_delay {*}$outside -max 423 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 563 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 423 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
