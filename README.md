@@ -5,8 +5,17 @@ quadrant of the emulator compute chip. It takes credited 512-bit toggle flits
 from the processor array, counts each group's toggles into 40-bit saturating
 per-bin counters held in 40 SRAM macros, keeps per-domain window totals in two
 more, and sends window records and counter dumps to the trace unit. It is built
-in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as a top level `saa` with five
-hardened partitions: one front `saa_front` and four counter banks `saa_bank`.
+in ASAP7 as a top level `saa` with five hardened partitions: one front
+`saa_front` and four counter banks `saa_bank`.
+
+The main branch builds the 1.1 GHz speed grade: `core_clk` at 909 ps at SS
+(0.63 V, 100 C), with the chip's outside delays in ns, the outline at RTL
+freeze and the same function, pipeline and cycle counts. A build that passes
+at 909 ps passes every 1.0 GHz limit too (specification, section Speed
+grades), so one build serves both grades. Release 2.0, the release of that
+grade, has not been made yet: see Release 2.0 below for what the dev build
+r18 has reached. Release 1.1 (commit `6dc5e9d`, run r17) stays the signed-off
+release at 1.0 GHz and is built from its commit.
 
 ![Routed top with its partitions merged](runs/r16/saa_final_merged.png)
 
@@ -14,7 +23,11 @@ The picture shows the routed top of run r16: the front strip on the west
 side, the four banks with their SRAM columns, and the top's two window
 SRAMs on the east edge.
 
-## Targets and results
+## Release 2.0: the 1.1 GHz grade (in progress)
+
+STATUS_PLACEHOLDER
+
+## Release 1.1 at 1.0 GHz: targets and results
 
 Revision A is the base design. Revision B adds the two ECOs after netlist
 freeze (the specification's section Revision B): the bank's dump becomes
@@ -71,8 +84,9 @@ What release 1.1 leaves open or did not run (run record r17):
   limits lay beside the clean clone, so `lock` was not applicable in each
   run. `signoff lock` in the working tree of the same `signoff/` folder
   gives LOCK PASS.
-- The floorplan and scan check is not part of `make checks` and was not run
-  on the release build; CI runs it on the front.
+- The floorplan and scan check was not part of `make checks` and was not
+  run on the release build; CI runs it on the front. On the main branch
+  `make checks` now runs it on every level of revision A.
 - The whole-design drop at the Liberty power (`IR_DROP_SRAM=table`) was run
   on r16, not r17, whose databases are the same.
 - Two builds of one commit from an empty folder have not been compared;
@@ -93,8 +107,9 @@ What release 1.1 leaves open or did not run (run record r17):
   the scan flush and `make sync-check` see them, and the specification
   says why no bench test at the ports can.
 
-Release 1.0 stays buildable from its commit (`git checkout beaf4c7`, then
-`make signoff`). Its record is r14: the front and the bank give SIGNOFF
+Release 1.1 stays buildable from its commit (`git checkout 6dc5e9d`, then
+`make release`), at 1.0 GHz. Release 1.0 stays buildable from its commit
+(`git checkout beaf4c7`, then `make signoff`). Its record is r14: the front and the bank give SIGNOFF
 PASS, also under the release bars, and the top and the ECO top give SIGNOFF
 OPEN on the static drop alone, which the limits of that commit counted at
 8.0 mW for each counter macro (5.38% on VDD and 4.81% on VSS). r15 built it
@@ -109,7 +124,10 @@ report of r10 (specification, Outline at RTL freeze). Revision B changes
 nothing in `rtl/`: its RTL is the three patches in `eco/`. The commits after
 release 1.0 change no RTL. They change the flow where r16 says, add `make release`, add bench
 checks (the counter macro model's read and write pairs, the tests of review
-row B3 and of saturated dumps in revision B), and add own checks.
+row B3 and of saturated dumps in revision B), and add own checks. The
+commits after release 1.1 change no RTL either: they set `core_clk` to
+909 ps, derive the port budgets again, and change the flow where run
+record r18 says.
 
 The project's own scripts cover what the `signoff` command does not: the
 scan shift simulation through every chain (`make scan-flush-LEVEL`), flat
@@ -121,9 +139,13 @@ the static drop of each level with the specification's SRAM power
 (`make ir-drop`) and of the whole design in one network
 (`make ir-drop-flat`), the partitions' clock-pin slews on the routed top
 against those that their views assume (`make clock-pin-slew`) and the
-floorplan and scan check (`make check-floorplan-LEVEL`). `make checks` runs
-all but the last on both revisions (`make checks-eco` runs them on
-revision B alone, with the ECO top and bank and the shared front).
+floorplan and scan check (`make check-floorplan-LEVEL`, or
+`make floorplan-check-LEVEL` on what the flow has left). `make checks` runs
+them all on both revisions, the floorplan check on revision A (`make
+checks-eco` runs them on revision B alone, with the ECO top and bank and
+the shared front). `scripts/path_classes.tcl` groups a stage database's
+worst setup paths by class, with cell and wire delay and the Vt of their
+cells.
 `scripts/compare_builds.sh` compares two build folders stage by stage. Only
 SIGNOFF PASS from the command signs a level off. `signoff/pending` lists
 every known miss with its figure and cause.
