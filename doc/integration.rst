@@ -3,10 +3,11 @@ Integration notes
 
 The SAA counts the net toggles of one processor quadrant into per-bin
 counters held in SRAM, and sends per-domain window records and counter dumps
-to the trace unit. It is delivered as one hard macro, ``saa``, in ASAP7 at
-1.1 GHz (909 ps at SS), which covers the 1.0 GHz grade, with one
-``saa_front`` and four ``saa_bank`` partitions hardened inside it, and in
-two revisions that share their ports and outline.
+to the trace unit. It is delivered as one hard macro, ``saa``, in ASAP7,
+with one ``saa_front`` and four ``saa_bank`` partitions hardened inside it,
+and in two revisions that share their ports and outline. Release 1.1 is
+signed off at 1.0 GHz; the main branch builds the 1.1 GHz grade (909 ps at
+SS), which covers the 1.0 GHz grade (Status).
 
 The chip has four SAAs, one for each processor quadrant. Each is placed with
 its west edge facing the processor array and its east edge facing the trace
@@ -378,6 +379,12 @@ hand-off files.
 
 Status
 ------
+
+The main branch builds the 1.1 GHz grade (909 ps at SS). Its release,
+2.0, has not been made: run record r18 gives how far the dev build has
+reached, and the README what is open. Until then release 1.1 is the
+signed-off release, at 1.0 GHz, and its hand-off files are the ones to
+integrate.
 
 Release 1.1 is commit ``6dc5e9d`` and run r17: ``make release`` on a clean
 clone with an empty build folder, which built both revisions, ran the

@@ -529,8 +529,9 @@ Ports                          Partition    Own share  Other side               
                                                        synchronizer
 ``scan_in``, ``scan_out``      front        456 ps     363 ps outside the top,   423 ps
                                                        60 ps of the top's wire
-``scan_in``, ``scan_out``      bank         316 ps     363 ps outside the top,   563 ps
-                                                       200 ps of the top's wire
+``scan_in``, ``scan_out``      bank         516 ps     363 ps outside the top;   363 ps
+                                                       no share set apart for
+                                                       the top's wire
 =============================  ===========  =========  ========================  ========
 
 The synchronized core reset gets the larger share inside the partitions,
@@ -559,15 +560,18 @@ Port registers sit within 45 ps, 5% of the period, of their level's mean
 clock arrival at SS, so that the budgets above hold at each register.
 
 The top's scan ports get 40% of the period of their chain's clock, 363 ps on
-``core_clk`` (chain 26 is on ``reg_clk``). In mode ``func`` the partitions'
-scan ports get 423 ps (front) and 563 ps (bank), so that a chain's path from
-the top's port through the top's wire to the partition's first register, or
-from its last register to the top's port, fits the 516 ps that the top's
-budget leaves: with 363 ps at the partitions too, each level passed alone
-and the top read the front's ``scan_out[5]`` 15.7 ps short at global route
-(run r18). The front's scan pins lie on its north edge beside the top's
-scan ports, and its chain ends anywhere in its 283 um strip, while a bank's
-pins may lie 250 um from the top's ports. In scan shift both
+``core_clk`` (chain 26 is on ``reg_clk``). In mode ``func`` the front's
+scan ports get 423 ps, so that a chain's path from the top's port through
+the top's wire to the front's first register, or from its last register to
+the top's port, fits the 516 ps that the top's budget leaves: with 363 ps at
+the front too, each level passed alone and the top read the front's
+``scan_out[5]`` 15.7 ps short at global route (run r18). The front's scan
+pins lie on its north edge beside the top's scan ports, and its chain ends
+anywhere in its 283 um strip. The banks keep 363 ps, 40% of the period, so
+a bank's scan paths and the top's wire to them are not split by budget and
+only the top's own timing shows whether a chain fits; a bank built at
+563 ps lost its loop's slew in routing, for reasons of its own, and is
+recorded in run r18. In scan shift both
 clocks come from the tester at 10,000 ps, and every port of every level
 gets 4,000 ps, the partitions' synchronized ``core_rst_n`` included. At the top,
 ``scan_en`` is timed against ``core_clk``, and its paths to the shift

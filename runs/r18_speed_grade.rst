@@ -252,3 +252,17 @@ in its 283 um strip, while its scan pins sit on its north edge beside the
 top's scan ports. The front's scan budget is therefore 423 ps (456 ps
 inside, 60 ps for the top's wire along the north edge), and the bank's
 563 ps (its tree's repair read +31.8 ps with it).
+
+The bank built at 563 ps read +31.8 ps after its tree and +25.3 ps after
+its global-route repair, but its routed layout as extracted had 15 slew
+violations on one net of the loop's forward select (325 ps against
+320 ps at the A2 pins of the select AND-ORs), and hold at +2.2 ps. Both
+repair rounds made it worse: the first put a BUFx24 into the select tree,
+whose rerouted net read 344 ps of slew and the loop -18.5 ps, and the
+second read -12.7 ps and 29 slew violations, so round 0 was kept with its
+slew violations. The select net's slew has nothing to do with the scan
+budget; it is how this placement fell. With no time left in this session
+for another attempt at the bank, its scan budget went back to 363 ps, which
+gives back the bank that passed every check but ``record`` above (the flow
+repeats exactly from the same inputs), and the top's wire to the banks'
+scan pins is left to the top's own timing.

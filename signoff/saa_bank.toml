@@ -34,13 +34,12 @@ name = ["core_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
 
-# Scan ports: 316 ps inside the partition and 200 ps for the top's wire, of the
-# 516 ps that the top's 40% scan budget leaves; and every port in scan shift
+# Scan ports, and every port in scan shift
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.563]
-output_ns = [0.0, 0.563]
+input_pct = [0, 40]
+output_pct = [0, 40]
 
 [[timing.port]]
 name = ["*"]

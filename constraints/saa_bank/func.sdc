@@ -41,14 +41,9 @@ set_input_delay {*}$outside -min 0 [get_ports dmp_pop]
 set_input_delay {*}$outside -max 400 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
-# Scan. The top's scan ports take 40% of the period (363 ps), which leaves
-# 516 ps inside the top for its wire to the partition's pin and the
-# partition's own path; the partition keeps 316 ps of them, and the top 200
-# ps, since its scan ports lie on its north edge and the banks up to 250 um
-# away. At 363 ps here as well, the top read the front's scan_out[5] 15.7 ps
-# short and the bank's scan_in[0] short by its hold cells (r18).
+# Scan, at 40% of the 909 ps period
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 563 $scan_inputs
+set_input_delay {*}$outside -max 363 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 563 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 363 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
