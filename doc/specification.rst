@@ -527,8 +527,8 @@ Ports                          Partition    Own share  Other side               
                                                        in the top's west strip
 ``core_rst_n``                 front, bank  479 ps     400 ps from the top's     400 ps
                                                        synchronizer
-``scan_in``, ``scan_out``      front        456 ps     363 ps outside the top,   423 ps
-                                                       60 ps of the top's wire
+``scan_in``, ``scan_out``      front        476 ps     363 ps outside the top,   403 ps
+                                                       40 ps of the top's wire
 ``scan_in``, ``scan_out``      bank         516 ps     363 ps outside the top;   363 ps
                                                        no share set apart for
                                                        the top's wire
@@ -561,7 +561,7 @@ clock arrival at SS, so that the budgets above hold at each register.
 
 The top's scan ports get 40% of the period of their chain's clock, 363 ps on
 ``core_clk`` (chain 26 is on ``reg_clk``). In mode ``func`` the front's
-scan ports get 423 ps, so that a chain's path from the top's port through
+scan ports get 403 ps, so that a chain's path from the top's port through
 the top's wire to the front's first register, or from its last register to
 the top's port, fits the 516 ps that the top's budget leaves: with 363 ps at
 the front too, each level passed alone and the top read the front's

@@ -266,3 +266,21 @@ for another attempt at the bank, its scan budget went back to 363 ps, which
 gives back the bank that passed every check but ``record`` above (the flow
 repeats exactly from the same inputs), and the top's wire to the banks'
 scan pins is left to the top's own timing.
+
+The front built at 423 ps (456 ps inside) read -17.5 ps once routed and
+extracted (hold -4.5 ps, one slew violation), with its global-route repair
+at +8.9 ps against its 10 ps aim. Two repair rounds ended at -15.2 ps on
+two classes:
+
+- ``u_queue.g_entry[4].entry[483]`` to ``scan_out[5]``: chain 5 ends in a
+  queue entry far down the strip, and its scan-out buffer drives six wire
+  buffers (BUFx12f and BUFx16f, SLVT) to the north edge, 430 ps from the
+  clock against 414 ps;
+- ``head_payload`` to ``f2_half_count[48]``, the F2 prefix count, 9.3 ps
+  short.
+
+On the top's global-route database of the first top build, the top's own
+part of ``scan_out[5]`` is one BUFx12f, 24 ps, after the front's arc. The
+front's scan budget is now 403 ps (476 ps inside, 40 ps for the top), and
+its global-route repair aims at 25 ps, as the bank's does. That build was
+started at the end of this session; its figures are not in this record.

@@ -46,14 +46,14 @@ name = ["core_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
 
-# Scan ports: 456 ps inside the front and 60 ps for the top's wire along the
+# Scan ports: 476 ps inside the front and 40 ps for the top's wire along the
 # north edge, of the 516 ps that the top's 40% scan budget leaves; and every
 # port in scan shift
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.423]
-output_ns = [0.0, 0.423]
+input_ns = [0.0, 0.403]
+output_ns = [0.0, 0.403]
 
 [[timing.port]]
 name = ["*"]

@@ -58,12 +58,13 @@ set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 # Scan. The top's scan ports take 40% of the period (363 ps), which leaves
 # 516 ps inside the top for its wire to the partition's pin and the
 # partition's own path. The front's scan pins lie on its north edge beside
-# the top's scan ports, so the front keeps 456 ps of them and the top 60 ps;
-# the front's chain ends lie anywhere in its 283 um strip, and at 316 ps
-# inside its tree's repair left scan_out[5] 55 ps short. At 363 ps here, the
-# top read scan_out[5] 15.7 ps short (r18).
+# the top's scan ports, so the front keeps 476 ps of them and the top 40 ps,
+# where the top's buffer from the front's scan_out[5] to its port took 24 ps;
+# the front's chain ends lie anywhere in its 283 um strip, and at 456 ps
+# inside its routed scan_out[5] read 15.2 ps short. At 363 ps here, the top
+# read scan_out[5] 15.7 ps short (r18).
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 423 $scan_inputs
+set_input_delay {*}$outside -max 403 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 423 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 403 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

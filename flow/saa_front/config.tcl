@@ -33,7 +33,10 @@ set hold_margin 5
 # Setup is repaired with margin before routing, because at 909 ps the tree
 # took up to 61 ps of setup from the placed loop paths of the bank before its
 # repair, and routing and extraction took about 20 ps more in release 1.1.
-set setup_margins {place 25 cts 20 route 10}
+set setup_margins {place 25 cts 20 route 25}
+# The front's global-route repair aims at 25 ps, as the bank's does: at
+# 10 ps it reached +8.9 ps and its extracted layout read -17.5 ps, with the
+# F2 prefix count 9.3 ps short after two repair rounds (r18).
 
 # routing
 # The global router keeps half of M2 and 30% of M3 back for pin access, and
