@@ -284,3 +284,15 @@ part of ``scan_out[5]`` is one BUFx12f, 24 ps, after the front's arc. The
 front's scan budget is now 403 ps (476 ps inside, 40 ps for the top), and
 its global-route repair aims at 25 ps, as the bank's does. That build was
 started at the end of this session; its figures are not in this record.
+
+The bank built again with its 363 ps scan budget repeated the earlier
+passing build stage by stage (+28.8, +20.8 and +25.1 ps; kept round 1 at
++25.3 ps and +7.3 ps; shift hold +11.9 ps). ``signoff run
+signoff/saa_bank.toml --record`` on it::
+
+    SIGNOFF PASS saa_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +25.3 ps and hold +7.3 ps, 63.88 mW, static drop 0.36% on VDD
+and on VSS, SLVT 6.3% of 14,230 cells, and its figures written to
+``runs/signoff.csv``. The routed bank is ``runs/r18/saa_bank_final.png``.
+Its ECO, built again on it, adds 1 cell and removes 1, with none moved.

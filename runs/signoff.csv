@@ -17,21 +17,21 @@ saa,synth_cells,6021
 saa,timed_endpoints,10619
 saa,wire_length_um,138856
 saa_bank,bench_groups_per_cycle,1
-saa_bank,bench_sustained_end_ns,14048
-saa_bank,bench_sustained_start_ns,2048
+saa_bank,bench_sustained_end_ns,12876.9
+saa_bank,bench_sustained_start_ns,1968.9
 saa_bank,bench_window_latency_cycles,12
-saa_bank,cell_area_um2,2060.36
+saa_bank,cell_area_um2,2139.27
 saa_bank,core_area_um2,10867.8
 saa_bank,die_area_um2,11111.3
 saa_bank,excepted_endpoints,0
 saa_bank,exceptions,1
-saa_bank,hold_slack_ns,0.007274
-saa_bank,period_ns,1
-saa_bank,power_mw,58.1963
-saa_bank,setup_slack_ns,0.00232
-saa_bank,synth_cells,11639
+saa_bank,hold_slack_ns,0.007279
+saa_bank,period_ns,0.909
+saa_bank,power_mw,63.8781
+saa_bank,setup_slack_ns,0.025264
+saa_bank,synth_cells,11647
 saa_bank,timed_endpoints,16177
-saa_bank,wire_length_um,116504
+saa_bank,wire_length_um,120331
 saa_bank_eco,bench_groups_per_cycle,1
 saa_bank_eco,bench_sustained_end_ns,14048
 saa_bank_eco,bench_sustained_start_ns,2048

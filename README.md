@@ -25,7 +25,41 @@ SRAMs on the east edge.
 
 ## Release 2.0: the 1.1 GHz grade (in progress)
 
-STATUS_PLACEHOLDER
+Release 2.0 is the 1.1 GHz grade of the specification's section Speed
+grades: `core_clk` at 909 ps at SS, the same function, outline, pipeline
+and cycle counts, and the port budgets derived again from the 879 ps that
+a level-to-level path has after the 30 ps of uncertainty (specification,
+Port budgets). It has not been released. Run record r18 gives the
+measurement at 909 ps and each attempt, with its paths and the reason for
+the next. Where the dev build r18 stands:
+
+| Configuration | State on the dev build r18 | Setup at SS | Hold at FF |
+| --- | --- | --- | --- |
+| `saa_bank` | SIGNOFF PASS (`signoff run --record`, which wrote its figures to `runs/signoff.csv`): drop 0.36% on both rails at 63.9 mW, SLVT 6.3% | +25.3 ps (sign-off) | +7.3 ps (sign-off) |
+| `saa_front` | not closed: with a 423 ps scan budget its routed chain 5 end read 15.2 ps short and its F2 prefix count 9.3 ps short after two repair rounds; built again with a 403 ps scan budget and a 25 ps global-route aim, not finished in r18 | -15.2 ps (flow's extraction) | +7.0 ps (flow's extraction) |
+| `saa` | not built against the partitions' final views; a first build read the scan paths short that the new budgets answer | | |
+| `saa_bank_eco` | every check passes but `record` and one revision B bench run, `+test=random +seed=9 +then=eco_dumps`, which stops on its own set-up check at 909 ps and is listed in `signoff/pending` | +25.3 ps (sign-off) | |
+| `saa_eco` | not built; the same bench run fails its function check, and is listed in `signoff/pending` | | |
+
+Open for release 2.0:
+
+- Close the front (its scan chain ends and F2 prefix count), then build
+  the top, both ECOs and every own check at 909 ps, flat timing of the
+  whole design included, and give each configuration `signoff run
+  --record`.
+- The revision B bench item `+test=random +seed=9 +then=eco_dumps` stops
+  on its own set-up check at 909 ps at the ECO bank and the ECO top
+  (`signoff/pending`); the bench stays as it stood at release 1.1, so
+  release 2.0 cannot pass the release bars at those two configurations
+  while the row stands.
+- The banks' scan ports keep 363 ps, so their paths and the top's wire to
+  them share one budget, and only the top's timing shows whether a chain
+  fits.
+- The release run, from a clean clone with a copy of the locked limits
+  beside it, and its comparison with the dev build by
+  `scripts/compare_builds.sh`, are not made.
+- The front's mutant survivor 12 stays listed (run record r17): the bench
+  is locked for this grade.
 
 ## Release 1.1 at 1.0 GHz: targets and results
 
