@@ -55,6 +55,11 @@ r17     saa_bank    release     +2.3       0         +7.3      0         0      
 r17     saa         release     +18.2      0         +7.4      0         0        76,110
 r17     saa_bank    ECO rel.    +2.3       0         +7.3      0         0        10,868
 r17     saa         ECO rel.    +18.2      0         +7.4      0         0        76,110
+r18     saa_bank    placement   -3.5       -20.7     --        --        --       10,868
+r18     saa_front   placement   -3.6       -3.6      --        --        --       11,212
+r18     saa         tree        -9.4       -12.7     --        --        --       76,110
+r18     saa_bank    sign-off    +25.3      0         +7.3      0         0        10,868
+r18     saa_front   repair      -15.2      -15.2     +7.0      0         --       11,212
 ======  ==========  ==========  =========  ========  ========  ========  =======  ==========
 
 Synthesis rows give the cell area, the others the core area. The routing row
@@ -74,7 +79,10 @@ group of its sign-off, and the r15 rows the second release run, of
 build with the partitions' pins under the top's straps, each level's
 sign-off with its hold at FF. The r17 rows are the release run of
 ``6dc5e9d`` (release 1.1), ``make release`` on a clean clone, every level
-under the release bars, with its hold at FF.
+under the release bars, with its hold at FF. The r18 rows are the 1.1 GHz
+grade at 909 ps on the dev build: each level placed with release 1.1's
+flow, the bank signed off after the repair and grid changes, and the
+front's routed repair at a 423 ps scan budget.
 
 Records:
 
@@ -95,3 +103,4 @@ Records:
 - r15, a second release run, of ``2b2854a``, from an empty folder: the same verdicts and every database of r14, the third phase of ``make signoff`` out of memory and the rest run by hand (r15_release.rst)
 - r16, the top's static drop closed by design: supply pins under the top's straps, M7 at half pitch over the banks, the prediction and a dev build of every level with every level at SIGNOFF PASS (r16_static_drop.rst)
 - r17, the release run of both revisions (release 1.1, commit ``6dc5e9d``) under the release bars, every level at SIGNOFF PASS, byte-equal to the dev build of r16, and the cause of the own drop check's higher bank figure (r17_release.rst)
+- r18, the 1.1 GHz grade: the measurement at 909 ps by path class, the repair margins, the repair of scan shift and port hold on the extracted layout, the bank's grid at its SRAMs, the partitions' scan budgets, the bank at SIGNOFF PASS and the front not yet closed (r18_speed_grade.rst)
