@@ -201,7 +201,7 @@ and read -8.6 ps once extracted; the shift round's 144 hold cells took
 2.3 ps more from its setup.
 
 Sign-off of the partitions built so far, and the top's first build
------------------------------------------------------------------
+------------------------------------------------------------------
 
 ``signoff run signoff/saa_bank.toml`` on the bank above: SIGNOFF FAIL on
 ``record`` alone (28 passed), since the period, power, slack, cell area and
@@ -296,3 +296,29 @@ with setup +25.3 ps and hold +7.3 ps, 63.88 mW, static drop 0.36% on VDD
 and on VSS, SLVT 6.3% of 14,230 cells, and its figures written to
 ``runs/signoff.csv``. The routed bank is ``runs/r18/saa_bank_final.png``.
 Its ECO, built again on it, adds 1 cell and removes 1, with none moved.
+
+Attempts so far, by level
+-------------------------
+
+=============  ==============================================  ===========================
+Level          Attempts in r18                                  Where it stands
+=============  ==============================================  ===========================
+saa_bank       1: repair margins (+41.1 ps routed, shift hold   SIGNOFF PASS, recorded
+               and VSS drop failed); 2: shift round and grid
+               at the SRAMs, global-route aim 25 ps (+25.3 ps)
+saa_front      1: repair margins, port hold, rounds to 0.1 ps   not closed; a fourth build
+               (+0.9 ps, passed its own timing; the top read    (403 ps, aim 25 ps) started
+               its scan_out[5] short); 2: scan budget 563 ps    at the end of the session
+               (-55.0 ps after the tree); 3: 423 ps (-15.2 ps
+               after repair)
+saa            1: against the first partition views (scan       not built against final
+               paths short at the tree and global route)        views
+=============  ==============================================  ===========================
+
+No RTL has changed and no path class has yet shown that SLVT, sizing,
+placement and budgets cannot close it: SLVT stays at 6.0% to 6.3% of the
+partitions' cells against 35%.
+
+Not done in r18: the top against final views, the ECO top, flat timing,
+the own checks at 909 ps, ``--record`` runs on the other configurations,
+and the release run.
