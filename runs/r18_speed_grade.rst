@@ -300,20 +300,16 @@ Its ECO, built again on it, adds 1 cell and removes 1, with none moved.
 Attempts so far, by level
 -------------------------
 
-=============  ==============================================  ===========================
-Level          Attempts in r18                                  Where it stands
-=============  ==============================================  ===========================
-saa_bank       1: repair margins (+41.1 ps routed, shift hold   SIGNOFF PASS, recorded
-               and VSS drop failed); 2: shift round and grid
-               at the SRAMs, global-route aim 25 ps (+25.3 ps)
-saa_front      1: repair margins, port hold, rounds to 0.1 ps   not closed; a fourth build
-               (+0.9 ps, passed its own timing; the top read    (403 ps, aim 25 ps) started
-               its scan_out[5] short); 2: scan budget 563 ps    at the end of the session
-               (-55.0 ps after the tree); 3: 423 ps (-15.2 ps
-               after repair)
-saa            1: against the first partition views (scan       not built against final
-               paths short at the tree and global route)        views
-=============  ==============================================  ===========================
+- saa_bank: (1) repair margins: +41.1 ps routed, but shift hold and the
+  VSS drop failed; (2) the shift round, the grid at the SRAMs and a 25 ps
+  global-route aim: +25.3 ps, SIGNOFF PASS, recorded.
+- saa_front: (1) repair margins, port hold and rounds compared to 0.1 ps:
+  +0.9 ps, its own timing passed, but the top read its ``scan_out[5]``
+  short; (2) scan budget 563 ps: -55.0 ps after the tree; (3) 423 ps:
+  -15.2 ps after repair. Not closed; a fourth build (403 ps, 25 ps aim)
+  was started at the end of the session.
+- saa: (1) against the first partition views: the scan paths short after
+  the tree and at global route. Not built against final views.
 
 No RTL has changed and no path class has yet shown that SLVT, sizing,
 placement and budgets cannot close it: SLVT stays at 6.0% to 6.3% of the
