@@ -318,3 +318,11 @@ partitions' cells against 35%.
 Not done in r18: the top against final views, the ECO top, flat timing,
 the own checks at 909 ps, ``--record`` runs on the other configurations,
 and the release run.
+
+``signoff run signoff/saa_bank_eco.toml --record`` on the ECO bank built
+again on that base: SIGNOFF FAIL, 25 passed, with bench and gatesim open on
+the listed item, and coverage and mutants in error, because both start
+from a clean pass of every bench run, which ``+test=random +seed=9
++then=eco_dumps`` does not give. Those two are listed as well. Setup
++25.3 ps, hold +7.3 ps, 63.88 mW; its figures were written to
+``runs/signoff.csv``.

@@ -33,21 +33,21 @@ saa_bank,synth_cells,11647
 saa_bank,timed_endpoints,16177
 saa_bank,wire_length_um,120331
 saa_bank_eco,bench_groups_per_cycle,1
-saa_bank_eco,bench_sustained_end_ns,14048
-saa_bank_eco,bench_sustained_start_ns,2048
+saa_bank_eco,bench_sustained_end_ns,12876.9
+saa_bank_eco,bench_sustained_start_ns,1968.9
 saa_bank_eco,bench_window_latency_cycles,12
-saa_bank_eco,cell_area_um2,2060.43
+saa_bank_eco,cell_area_um2,2139.34
 saa_bank_eco,core_area_um2,10867.8
 saa_bank_eco,die_area_um2,11111.3
 saa_bank_eco,excepted_endpoints,0
 saa_bank_eco,exceptions,1
-saa_bank_eco,hold_slack_ns,0.007274
-saa_bank_eco,period_ns,1
-saa_bank_eco,power_mw,58.1957
-saa_bank_eco,setup_slack_ns,0.002328
-saa_bank_eco,synth_cells,11661
+saa_bank_eco,hold_slack_ns,0.007279
+saa_bank_eco,period_ns,0.909
+saa_bank_eco,power_mw,63.8769
+saa_bank_eco,setup_slack_ns,0.025263
+saa_bank_eco,synth_cells,11670
 saa_bank_eco,timed_endpoints,16177
-saa_bank_eco,wire_length_um,116546
+saa_bank_eco,wire_length_um,120350
 saa_eco,bench_groups_per_cycle,1
 saa_eco,bench_sustained_end_ns,14048
 saa_eco,bench_sustained_start_ns,2048
