@@ -326,3 +326,16 @@ from a clean pass of every bench run, which ``+test=random +seed=9
 +then=eco_dumps`` does not give. Those two are listed as well. Setup
 +25.3 ps, hold +7.3 ps, 63.88 mW; its figures were written to
 ``runs/signoff.csv``.
+
+The front's fourth build (scan budget 403 ps, global-route aim 25 ps),
+as far as it ran before the session ended::
+
+    saa_front 3_place wns_ps 22.3 tns_ps 0.0 utilization_pct 53.97 cells 37076 slvt_pct 6.1
+    4_1_cts: setup wns 17.7 ps, hold wns 3.8 ps
+    5_route: at global route, setup wns -56.7 ps, hold wns -4.9 ps
+    5_route: after repair, setup wns 12.5 ps, hold wns -1.5 ps
+    5_eco: routed layout as extracted, setup wns 7.3 ps tns 0.0 ps, hold wns -4.1 ps, 0 slew violations
+
+Setup is met once routed and extracted, and hold is left to the repair
+rounds; their outcome, the shift round, the views and the front's
+sign-off were not reached in this session.

@@ -36,7 +36,7 @@ the next. Where the dev build r18 stands:
 | Configuration | State on the dev build r18 | Setup at SS | Hold at FF |
 | --- | --- | --- | --- |
 | `saa_bank` | SIGNOFF PASS (`signoff run --record`, which wrote its figures to `runs/signoff.csv`): drop 0.36% on both rails at 63.9 mW, SLVT 6.3% | +25.3 ps (sign-off) | +7.3 ps (sign-off) |
-| `saa_front` | not closed: with a 423 ps scan budget its routed chain 5 end read 15.2 ps short and its F2 prefix count 9.3 ps short after two repair rounds; built again with a 403 ps scan budget and a 25 ps global-route aim, not finished in r18 | -15.2 ps (flow's extraction) | +7.0 ps (flow's extraction) |
+| `saa_front` | not closed: with a 423 ps scan budget its routed chain 5 end read 15.2 ps short and its F2 prefix count 9.3 ps short after two repair rounds; built again with a 403 ps scan budget and a 25 ps global-route aim, whose routed layout read setup +7.3 ps and hold -4.1 ps before its repair rounds, which did not finish in r18 | +7.3 ps (flow's extraction, before repair) | -4.1 ps (same) |
 | `saa` | not built against the partitions' final views; a first build read the scan paths short that the new budgets answer | | |
 | `saa_bank_eco` | SIGNOFF FAIL: one revision B bench run, `+test=random +seed=9 +then=eco_dumps`, stops on its own set-up check at 909 ps, and with it the gate-level runs, coverage and mutants, which need every run to pass; all are listed in `signoff/pending`. Every other check passes (`--record` wrote its figures); 1 cell added, 1 removed, 0 moved | +25.3 ps (sign-off) | +7.3 ps (sign-off) |
 | `saa_eco` | not built; the same bench run fails its function check, and is listed in `signoff/pending` | | |
