@@ -12,7 +12,8 @@ source flow/common/scan.tcl
 # of one leaf net, where the clock paths differ by a wire, or of two leaves
 # that share a parent buffer. At each net the walk takes the nearest flop or
 # branch next, so that the hops stay short. The chains keep their count,
-# lengths, heads and scan-out buffers.
+# lengths, heads and scan-out buffers; each scan-out buffer moves to
+# its chain's new last flop, and the wire buffers behind it are taken out.
 
 # Return the output pin of a clock tree cell, or "" if the cell is not one
 proc saa_scan_tree_output {inst} {
@@ -140,6 +141,54 @@ proc saa_scan_head_net {block chain} {
   error "scan: no SI pin found behind scan_in\[$chain\]"
 }
 
+# Arguments: a chain's scan-out buffer, just moved to the chain's new last
+# flop. Removes the wire buffers that the placement's repair put between it
+# and the cell that drives the scan-out port, since they lie along the route
+# from where the chain ended before the tree: left in, they carry the chain's
+# last hop back to its old end and then to the port. The cell that drives the
+# port's net stays, and the repair after the restitch buffers the new wire.
+# Returns the number of buffers removed.
+proc saa_scan_strip_tail {buffer} {
+  set net [[$buffer findITerm Y] getNet]
+  set removed 0
+  while {$net ne "NULL" && [$net getBTermCount] == 0} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] != 1} {
+      break
+    }
+    set inst [[lindex $sinks 0] getInst]
+    set output [$inst findITerm Y]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || $output eq "NULL"} {
+      break
+    }
+    set next [$output getNet]
+    if {$next eq "NULL" || [$next getBTermCount] > 0} {
+      break
+    }
+    set loads {}
+    foreach iterm [$next getITerms] {
+      if {$iterm ne $output} {
+        lappend loads $iterm
+      }
+    }
+    [lindex $sinks 0] disconnect
+    $output disconnect
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbNet_destroy $next
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  return $removed
+}
+
 # Arguments: report file. Restitches the chains of each clock in the order of its tree, after CTS.
 proc saa_scan_restitch {report} {
   set block [saa_scan_block]
@@ -194,6 +243,7 @@ proc saa_scan_restitch {report} {
     }
   }
 
+  set stripped 0
   set fd [open $report w]
   puts $fd "# chain clock flops inverting first_flop last_flop"
   dict for {clock chains} $chain_map {
@@ -242,6 +292,7 @@ proc saa_scan_restitch {report} {
       $buffer_input connect $previous
       $buffer setLocation {*}[$last getLocation]
       $buffer setPlacementStatus PLACED
+      incr stripped [saa_scan_strip_tail $buffer]
 
       set inverting [expr {[llength $members] % 2 ? "yes" : "no"}]
       puts $fd "$chain $clock [llength $members] $inverting [string map {\\ {}} [[lindex $members 0] getName]] [string map {\\ {}} [$last getName]]"
@@ -249,5 +300,5 @@ proc saa_scan_restitch {report} {
     }
   }
   close $fd
-  puts "scan: removed $removed buffers that drove only a hop, wrote $report"
+  puts "scan: removed $removed buffers that drove only a hop and $stripped wire buffers behind the scan-out buffers, wrote $report"
 }
