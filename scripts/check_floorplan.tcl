@@ -31,6 +31,10 @@ proc finish {} {
 # set the targets of the specification, by level
 set start_utilization [dict create saa_front 0.50 saa_bank 0.46]
 set utilization_tolerance 0.01
+# the outline at RTL freeze (specification, Outline at RTL freeze): die width
+# and height in um, each at most
+set outline [dict create saa_front {36.45 318.06} saa_bank {154.71 71.82} saa {232.20 328.86}]
+set outline_tolerance 0.0005
 set top_routing_layer [dict create saa_front M6 saa_bank M6 saa M7]
 set max_channel 12.0
 set min_halo 1.0
@@ -84,6 +88,17 @@ foreach name {FRONT_CHAINS BANK_CHAINS TOP_CORE_CHAINS TOP_REG_CHAINS} {
 }
 if {$failed} {
   finish
+}
+
+# check the die against the outline at RTL freeze
+check "die outline" {
+  lassign [dict get $outline $level] outline_width outline_height
+  set die [$floorplan getDieArea]
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  item [expr {$die_width <= $outline_width + $outline_tolerance && $die_height <= $outline_height + $outline_tolerance}] \
+    "die outline" [format "die %.3f x %.3f um, outline at RTL freeze %.2f x %.2f um" \
+    $die_width $die_height $outline_width $outline_height]
 }
 
 # Check the start utilization of cells and macros over the core, taps left
