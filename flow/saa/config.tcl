@@ -32,6 +32,14 @@ foreach partition {saa_front saa_bank} {
 # SRAMs and the top's cells at the strip utilization.
 set core_utilization ""
 set east_strip_utilization 0.50
+# The die is held to the outline at RTL freeze (specification, Floorplan and
+# Outline at RTL freeze), 232.20 um wide; its height follows from the bank
+# column. At 909 ps the top's cells grew to 972.6 um2 (965.6 um2 at
+# 1.0 GHz), and the strip sized from them came out one site wider, the die
+# 232.254 um (run r19), for the want of 6 nm. Held to the outline, the
+# strip's cells stand at 50.05%; the floorplan stops above 55%.
+set die_outline_width 232.20
+set east_strip_max_utilization 0.55
 set core_margin 0.54
 set window_halo_x 1.0
 set window_halo_y 1.08

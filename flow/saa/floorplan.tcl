@@ -29,9 +29,24 @@ set front_x $west_strip_width
 set bank_x [expr {$front_x + $front_width + $channel_width}]
 set east_x [expr {$bank_x + $bank_width + $channel_width}]
 set die_width [snap_up [expr {$east_x + $east_strip_width}] $site_width]
+
+# The die keeps the outline at RTL freeze. Where the top's cells would widen
+# the east strip past it, the strip keeps the outline's width and its cells
+# stand denser, up to the strip's limit.
+set outline_width [expr {floor($die_outline_width / $site_width + 1e-6) * $site_width}]
+if {$die_width > $outline_width} {
+  set die_width $outline_width
+  set east_strip_width [expr {$die_width - $east_x}]
+}
+set strip_utilization [expr {$cell_area / (($east_strip_width - $window_width - 2 * $window_halo_x) \
+  * $column_height)}]
+if {$strip_utilization > $east_strip_max_utilization} {
+  error [format "saa: %.1f um2 of top cells fill the east strip of %.3f um to %.3f, above %.2f" \
+    $cell_area $east_strip_width $strip_utilization $east_strip_max_utilization]
+}
 set die_height [expr {$core_margin + $column_height + $north_strip_height}]
-puts [format "saa: top cells %.1f um2, east strip %.3f um, die %.3f x %.3f um (height %.2f times the width)" \
-  $cell_area $east_strip_width $die_width $die_height [expr {$die_height / $die_width}]]
+puts [format "saa: top cells %.1f um2, east strip %.3f um at %.3f utilization, die %.3f x %.3f um (height %.2f times the width)" \
+  $cell_area $east_strip_width $strip_utilization $die_width $die_height [expr {$die_height / $die_width}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
