@@ -165,6 +165,21 @@ proc clock_chain {from_net to_iterm master count from_xy to_xy prefix} {
   return $buffers
 }
 
+# Return 1 if the output net of a buffer reaches a pin of a block (a
+# partition or a macro).
+proc drives_block_pin {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[string match BLOCK* [[[$iterm getInst] getMaster] getType]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Hang detached macro clock pins on the register tree, a lead before the mean
 # register arrival. Each macro gets a driver beside its clock pins, fed from
 # a tree buffer within reach that is early enough, through as many chain
@@ -176,6 +191,15 @@ proc hang_macro_clock_pins {detached clock driver_master chain_master lead {pref
   set mean [sta::time_sta_ui [mean_register_arrival $clock]]
   set target [expr {$mean - $lead}]
   set candidates [register_tree_buffers $clock]
+  # No tap drives a block's pin. In the top the driver beside each
+  # partition's clock pin is on the tree, and a chain hung on its net loads
+  # that pin's net: in run r19 the early reset register's chain hung on bank
+  # 0's pin net, whose wire grew to 5.5 fF, and the pin's slew at SS to
+  # 25.1 ps against 19.1 ps at the other banks and the figure that the
+  # bank's views were written at.
+  set candidates [lmap candidate $candidates {
+    expr {[drives_block_pin [lindex $candidate 0]] ? [continue] : $candidate}
+  }]
   if {![llength $candidates]} {
     error "clock: $clock has no register tree to hang the macro clock pins on"
   }
