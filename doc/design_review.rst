@@ -430,8 +430,8 @@ specification's section Speed grades, and S1 to S3 are its findings.
        specification's latency derivation, which is unchanged; flat timing
        of the ``win`` crossing. At 909 ps the sign-off bench of the front
        and the bank reads 12 cycles, and flat timing of the whole design
-       passes, the ``win`` crossing with setup slack of 541.7 ps (front to
-       top) and 570.6 ps (top to front) at SS in mode func (run r19).
+       passes, the ``win`` crossing with setup slack of 541.2 ps (front to
+       top) and 558.7 ps (top to front) at SS in mode func (run r20).
    * - S2
      - Port shares at 909 ps were first given before uncertainty (459 ps
        for the toggle input). A front budget split from 459 ps makes the
@@ -444,8 +444,8 @@ specification's section Speed grades, and S1 to S3 are its findings.
        ``tgl_credit`` and ``pst_*``.
      - flat timing of the whole design at SS; the sign-off's setup slack at
        every level. At 909 ps the front and the bank pass their sign-off's
-       setup (+16.1 ps and +25.3 ps), the top +34.6 ps, and flat timing at
-       SS reads +29.5 ps in mode func (run r19).
+       setup (+16.1 ps and +25.3 ps, run r19), the top +24.9 ps, and flat
+       timing at SS reads +24.7 ps in mode func (run r20).
    * - S3
      - The power and drop figures looked inconsistent: 5.9 mW a counter
        macro is 2.36 times the requirements' 2.5 mW, and at that power a
@@ -459,7 +459,7 @@ specification's section Speed grades, and S1 to S3 are its findings.
      - the sign-off's static drop at every level; the own drop check. At
        909 ps both pass at the front, the bank and the top, and the
        whole-design drop reads 1.20% and 1.34% at the command's power
-       (run r19).
+       (runs r19 and r20).
    * - A1
      - The smaller outline needs start utilizations of about 55% (front)
        and 58% (bank), where the requirements give 50% and 46%. At 50% and

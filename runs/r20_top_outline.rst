@@ -163,9 +163,12 @@ Own checks on this build
   45 ps, and the ``win`` crossing has 541.2 ps (front to top) and 558.7 ps
   (top to front) of setup slack at SS in mode func.
 
+- ``make xcheck`` (1,018 ``core_clk`` and 101 ``reg_clk`` edges, 16
+  records, 0 unknown) and ``make sync-check`` (8,816 checks, 0 errors):
+  PASS. Both read the RTL alone.
+
 Not run in r20: the partitions' own checks (their final databases did not
-change since r19, where they passed), ``make xcheck`` and ``make
-sync-check`` (RTL only, unchanged), and the release run with
+change since r19, where they passed), and the release run with
 ``scripts/compare_builds.sh``.
 
 Where release 2.0 stands

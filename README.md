@@ -14,7 +14,7 @@ freeze and the same function, pipeline and cycle counts. A build that passes
 at 909 ps passes every 1.0 GHz limit too (specification, section Speed
 grades), so one build serves both grades. Release 2.0, the release of that
 grade, has not been made yet: see Release 2.0 below for what the dev build
-r19 has reached. Release 1.1 (commit `6dc5e9d`, run r17) stays the signed-off
+r20 has reached. Release 1.1 (commit `6dc5e9d`, run r17) stays the signed-off
 release at 1.0 GHz and is built from its commit.
 
 ![Routed top with its partitions merged](runs/r16/saa_final_merged.png)
@@ -29,63 +29,52 @@ Release 2.0 is the 1.1 GHz grade of the specification's section Speed
 grades: `core_clk` at 909 ps at SS, the same function, outline, pipeline
 and cycle counts, and the port budgets derived again from the 879 ps that
 a level-to-level path has after the 30 ps of uncertainty (specification,
-Port budgets). It has not been released. Run records r18 and r19 give the
+Port budgets). It has not been released. Run records r18 to r20 give the
 measurement at 909 ps and each attempt, with its paths and the reason for
-the next. Where the dev build r19 stands:
+the next. Where the dev build stands (r19 for the partitions, whose
+databases r20 left byte-equal; r20 for the top and the ECO top):
 
-| Configuration | State on the dev build r19 | Setup at SS | Hold at FF |
-| --- | --- | --- | --- |
-| `saa_front` | SIGNOFF PASS (`signoff run --record`): 19.45 mW, SLVT 6.1%, own drop 0.26% VDD and 0.22% VSS, scan flush 8 of 8 chains | +16.1 ps (sign-off) | +5.9 ps (sign-off) |
-| `saa_bank` | SIGNOFF PASS (`signoff run --record`): 63.88 mW, SLVT 6.3%, own drop 0.23% VDD and 0.27% VSS at the specification's SRAM power, scan flush 4 of 4 chains | +25.3 ps (sign-off) | +7.3 ps (sign-off) |
-| `saa` | SIGNOFF FAIL on `goals` alone (28 passed, `--record` wrote its figures): the die is one site wider than the outline at RTL freeze, 232.254 um against 232.2 um (76,379 um2 against 76,361 um2), because the top's east strip is sized from its synthesized cell area, which grew at 909 ps; listed in `signoff/pending`. Every other check passes, static drop and LVS included; 291.95 mW; scan flush 27 of 27 chains, SLVT 4.9% | +34.6 ps (sign-off) | +6.6 ps (sign-off) |
-| `saa_bank_eco` | SIGNOFF OPEN (`--record` wrote its figures): every check passes but the revision B bench run `+test=random +seed=9 +then=eco_dumps`, which stops on its own set-up check at 909 ps, and the gate-level runs, coverage and mutants that need it; all are listed in `signoff/pending`. 1 cell added, 1 removed, 0 moved | +25.3 ps (sign-off) | +7.3 ps (sign-off) |
-| `saa_eco` | SIGNOFF FAIL on `goals` (its base's die, listed), with bench, gate-level runs, coverage and mutants open on the listed revision B bench item, and `levels` open with the ECO bank; `--record` wrote its figures. 22 cells added, 11 removed, 0 moved (22 of 300) | +34.6 ps (sign-off) | +6.5 ps (sign-off) |
+| Configuration | State on the dev build | Setup at SS | Hold at FF | Run |
+| --- | --- | --- | --- | --- |
+| `saa_front` | SIGNOFF PASS (`signoff run --record`): 19.45 mW, SLVT 6.1%, own drop 0.26% VDD and 0.22% VSS, scan flush 8 of 8 chains | +16.1 ps (sign-off) | +5.9 ps (sign-off) | r19 |
+| `saa_bank` | SIGNOFF PASS (`signoff run --record`): 63.88 mW, SLVT 6.3%, own drop 0.23% VDD and 0.27% VSS at the specification's SRAM power, scan flush 4 of 4 chains | +25.3 ps (sign-off) | +7.3 ps (sign-off) | r19 |
+| `saa` | SIGNOFF PASS (`signoff run --record`, 29 passed): die 232.20 x 328.86 um on the outline at RTL freeze, 291.94 mW; scan flush 27 of 27 chains, SLVT 4.9%, own drop 0.35% VDD and 0.38% VSS, every partition clock pin within 0.3 ps of its views' slew | +24.9 ps (sign-off) | +7.5 ps (sign-off) | r20 |
+| `saa_bank_eco` | SIGNOFF OPEN (`--record` wrote its figures): every check passes but the revision B bench run `+test=random +seed=9 +then=eco_dumps`, which stops on its own set-up check at 909 ps, and the gate-level runs, coverage and mutants that need it; all are listed in `signoff/pending`. 1 cell added, 1 removed, 0 moved | +25.3 ps (sign-off) | +7.3 ps (sign-off) | r19 |
+| `saa_eco` | SIGNOFF OPEN (`--record` wrote its figures): `goals` and every other check pass but the same listed bench item with its gate-level runs, coverage and mutants, and `levels`, which waits on the ECO bank. 22 cells added, 11 removed, 0 moved (22 of 300); scan flush 27 of 27, SLVT 4.9%, own drop 0.35% and 0.38%, clock pins within 0.3 ps | +24.9 ps (sign-off) | +7.5 ps (sign-off) | r20 |
 
-The figures are those of run r19. Both grades side by side, revision A
-(release 1.1 is signed off; the 1.1 GHz column is the dev build r19, not a
-release):
+Both grades side by side, revision A (release 1.1 is signed off; the
+1.1 GHz column is the dev build, not a release):
 
-| Target | Limit | 1.0 GHz, release 1.1 (r17) | 1.1 GHz, dev build (r19) |
+| Target | Limit | 1.0 GHz, release 1.1 (r17) | 1.1 GHz, dev build (r19, r20) |
 | --- | --- | --- | --- |
 | `core_clk` at SS | 1000 ps, 909 ps | 1000 ps | 909 ps |
-| Setup at SS (sign-off) | at least 0 | front +35.3, bank +2.3, top +18.2 ps | front +16.1, bank +25.3, top +34.6 ps |
-| Hold at FF (sign-off) | at least 0 | front +7.0, bank +7.3, top +7.4 ps | front +5.9, bank +7.3, top +6.6 ps |
-| Flat timing, setup at SS and hold at FF | at least 0 | +6.3 ps, +6.1 ps | +29.5 ps, +5.6 ps |
-| Levels' mean clock arrivals | within 50 ps, 45 ps | 28.1 ps | 31.8 ps |
-| Die of the top | the outline at RTL freeze | 232.200 x 328.860 um | 232.254 x 328.860 um, one site wide (open) |
-| SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.2% | front 6.1%, bank 6.3%, top 4.9% |
-| Power (sign-off, partitions at their own) | none | top 265.9 mW | top 291.95 mW |
-| Whole-design drop at the command's power | at most 3% | 1.09% VDD, 1.22% VSS (r16) | 1.20% VDD, 1.34% VSS |
-| Groups per cycle, closing flit to first record | 1.0, at most 14 cycles | 1.0, 12 | 1.0, 12 |
-| Sign-off | SIGNOFF PASS | all five PASS | front and bank PASS; top FAIL on the die goals; ECO levels open on the listed bench item |
+| Setup at SS (sign-off) | at least 0 | front +35.3, bank +2.3, top +18.2 ps | front +16.1, bank +25.3 (r19), top +24.9 ps (r20) |
+| Hold at FF (sign-off) | at least 0 | front +7.0, bank +7.3, top +7.4 ps | front +5.9, bank +7.3 (r19), top +7.5 ps (r20) |
+| Flat timing, setup at SS and hold at FF | at least 0 | +6.3 ps, +6.1 ps | +24.7 ps, +5.9 ps (r20) |
+| Levels' mean clock arrivals | within 50 ps, 45 ps | 28.1 ps | 27.8 ps (r20) |
+| Die of the top | the outline at RTL freeze | 232.200 x 328.860 um | 232.200 x 328.860 um (r20) |
+| SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.2% | front 6.1%, bank 6.3% (r19), top 4.9% (r20) |
+| Power (sign-off, partitions at their own) | none | top 265.9 mW | top 291.94 mW (r20) |
+| Whole-design drop at the command's power | at most 3% | 1.09% VDD, 1.22% VSS (r16) | 1.20% VDD, 1.34% VSS (r20) |
+| Groups per cycle, closing flit to first record | 1.0, at most 14 cycles | 1.0, 12 | 1.0, 12 (r20) |
+| Sign-off | SIGNOFF PASS | all five PASS | front, bank (r19) and top (r20) PASS; ECO bank (r19) and ECO top (r20) open on the listed bench item |
 
 Open for release 2.0:
 
-- The top's east strip is to be held to the frozen outline, and the top
-  and the ECO top built again and signed off (`signoff/pending`, the
-  `goals` rows).
-- The own clock-pin slew check fails on the top: the banks' clock pins
-  read 19.1 ps to 25.1 ps at SS where the banks' views assume 17.4 ps
-  (bank 0 the most), on the top of r19; the front's pin agrees. The views'
-  clock-pin slews are to be set again from this top, which rebuilds the
-  partitions' views and the top.
-- Passing at 909 ps on r19: flat timing of the whole design in both
-  modes and both revisions (setup +29.5 ps at SS, hold +5.6 ps at FF, the
-  levels' mean clock arrivals within 31.8 ps against 45 ps), the top's own
-  drop (0.35% VDD, 0.40% VSS at the specification's SRAM power) and the
-  whole-design drop at the command's 291.95 mW (1.20% VDD, 1.34% VSS
-  against 3%). Not run at 909 ps: the clock-pin slews, scan flush, SLVT
-  share and own drop of the ECO top.
+- The release run, from a clean clone with a copy of the locked limits
+  beside it and an empty build folder, and its comparison with the dev
+  build by `scripts/compare_builds.sh`, are not made. Release 1.1's took
+  4 h 31 min (r17).
 - The revision B bench item `+test=random +seed=9 +then=eco_dumps` stops
   on its own set-up check at 909 ps at the ECO bank and the ECO top
   (`signoff/pending`); the bench stays as it stood at release 1.1, so
   release 2.0 cannot pass the release bars at those two configurations
   while the row stands.
-- The release run, from a clean clone with a copy of the locked limits
-  beside it, and its comparison with the dev build by
-  `scripts/compare_builds.sh`, are not made.
 - The front's mutant survivor 12 stays listed (run record r17): the bench
   is locked for this grade.
+- Not run again in r20: the partitions' own checks (their databases are
+  byte-equal to r19's, where they passed). `make xcheck` and `make
+  sync-check`, which read the RTL alone, pass on this checkout (r20).
 
 ## Release 1.1 at 1.0 GHz: targets and results
 
@@ -187,7 +176,7 @@ checks (the counter macro model's read and write pairs, the tests of review
 row B3 and of saturated dumps in revision B), and add own checks. The
 commits after release 1.1 change no RTL either: they set `core_clk` to
 909 ps, derive the port budgets again, and change the flow where run
-records r18 and r19 say.
+records r18 to r20 say.
 
 The project's own scripts cover what the `signoff` command does not: the
 scan shift simulation through every chain (`make scan-flush-LEVEL`), flat
@@ -199,7 +188,8 @@ the static drop of each level with the specification's SRAM power
 (`make ir-drop`) and of the whole design in one network
 (`make ir-drop-flat`), the partitions' clock-pin slews on the routed top
 against those that their views assume (`make clock-pin-slew`) and the
-floorplan and scan check (`make check-floorplan-LEVEL`, or
+floorplan and scan check, which also holds each level's die to the outline
+at RTL freeze (`make check-floorplan-LEVEL`, or
 `make floorplan-check-LEVEL` on what the flow has left). `make checks` runs
 them all on both revisions, the floorplan check on revision A (`make
 checks-eco` runs them on revision B alone, with the ECO top and bank and
