@@ -50,7 +50,8 @@ Toggle flits
 A flit carries the toggles of one group of 1,024 nets. Chunk *c* of a group is
 nets 32c+31 to 32c. A set bit in the chunk mask says that the chunk has at
 least one toggle, and slot *k* carries the *k*-th such chunk in ascending chunk
-order. Slots beyond the number of set mask bits are ignored.
+order. A zero slot under a set bit is legal and adds nothing. Slots beyond
+the number of set mask bits are ignored.
 
 =========  ==========================================================
 Bits       Field
@@ -85,22 +86,26 @@ arrives. A counter is addressed by {operating point, group}.
 Credits
 ~~~~~~~
 
-The sender may send a flit only while it holds a credit. It holds none after
+The sender may send a flit only while it holds a credit. A credit is held
+from the cycle in which ``tgl_credit`` returns it. The sender holds none after
 a core reset. The SAA returns a credit by holding ``tgl_credit`` high for one
 cycle, at most one each cycle. Once its init has finished, the SAA returns
-eight credits in eight consecutive cycles, or in nine when a register command
-held over the reset takes a slot among them. After that it returns one credit
-for each flit that leaves its input queue, so a sender that holds its eight
-credits can send one flit every cycle. A flit's credit normally comes back in
-the second cycle after the flit was sent, which makes the credit round trip
-four cycles for a sender that registers ``tgl_credit``.
+eight credits in eight consecutive cycles. A register command held over the
+reset runs first, and delays them by one cycle for a dump and by one cycle
+for each word of a clear. After that it returns one credit for each flit
+that leaves its input queue, so a sender that holds its eight credits can
+send one flit every cycle. A flit's credit normally comes back in the third
+cycle after the flit's cycle (cycle *n* + 3 for a flit in cycle *n*), which
+makes the credit round trip four cycles for a sender that registers
+``tgl_credit``.
 
 The SAA holds credits back in two cases. While a counter word of a dump or
 clear waits for a free slot, it returns no credit until a cycle arrives in
 which no flit leaves the queue, and it gives that slot to the operation.
 While the queue holds a flit behind its head, it returns no credit until the
 queue has drained. The credits held back are returned one each cycle
-afterwards.
+afterwards. A sender that sends every cycle therefore loses five flit cycles
+for each dumped word, and the word count plus four for a clear.
 
 A clear's words, and the first word of a dump, wait for a slot as soon as
 they are due. A later word of a dump waits for a slot only once the word
@@ -176,8 +181,8 @@ Bits       Field
 159:0      counters of bins 16b+4q+j at bits 40j+39 to 40j, *j* = 0 to 3
 =========  ============================================================
 
-Bits 242 to 224 are zero in both formats, so ``egr_data[242:224]`` never
-changes. They are reserved, and a receiver must ignore them.
+Bits 242 to 224 are zero in every record. They are reserved, and a receiver
+must ignore them.
 
 Dump record timing
 ~~~~~~~~~~~~~~~~~~
@@ -251,19 +256,23 @@ The register port is a four-phase handshake on ``reg_clk``:
 2. The SAA performs the access and raises ``reg_ack``. For a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. You lower ``reg_req``.
-4. The SAA lowers ``reg_ack``. You may start the next access once you have
-   seen ``reg_ack`` low.
+4. The SAA lowers ``reg_ack``, at the latest at the fifth ``reg_clk`` edge
+   that samples ``reg_req`` low, with ``core_clk`` at 100 MHz or faster. You
+   may start the next access once you have seen ``reg_ack`` low.
 
 ``ID`` and ``STATUS`` are answered in the ``reg_clk`` domain within three
 cycles, also while the core is in reset. Every other register crosses to
 ``core_clk`` and is acknowledged within 12 ``reg_clk`` cycles, except while
-the core is in reset or init (see Resets).
+the core is in reset or init (see Resets). Cycles are counted from the
+``reg_clk`` edge that first samples ``reg_req`` high to the edge that first
+samples ``reg_ack`` high, with ``core_clk`` at 100 MHz or faster.
 
 Registers
 ~~~~~~~~~
 
 Addresses are word addresses. Reads of an address that is not listed return
-0, and writes to it are acknowledged and ignored.
+0, and writes to it are acknowledged and ignored. Bits that the table does
+not name read 0, and writes to them are ignored.
 
 =============  =========  ===========  ======================================
 Address        Name       Access       Function
@@ -275,7 +284,11 @@ Address        Name       Access       Function
 0x001          STATUS     RO, W1C      bit 0 CORE_RESET, bit 1 CORE_READY
 0x002          WINDOWS    RO           windows closed since the core reset
 0x003          EGRESS     RO           bits 4:0 egress credits held, bit 8
-                                       window records being sent
+                                       window records being sent, from edge
+                                       7 after the closing flit is sampled
+                                       until at most three edges after
+                                       record 21 is loaded (edges counted as
+                                       in Windows)
 0x010          COMMAND    RW           write: bit 0 DUMP, bit 1 CLEAR; read:
                                        bit 0 dump busy, bit 1 clear busy,
                                        bit 2 init busy
@@ -299,9 +312,13 @@ finished.
 
 A write to ``COMMAND`` with bit 0 set starts a dump of the counter words from
 ``RANGE`` first to last, in ascending order, and bit 1 is then ignored. A
-write with only bit 1 set clears those words. A command written while a dump,
-a clear or the init is busy is ignored. Dump busy falls after the last record
-of the range has been sent, and clear busy after the last word is cleared. A
+write with only bit 1 set clears those words. A command keeps the range that
+``RANGE`` held when it started. A command that the SAA performs while a dump
+or a clear is busy is ignored. A command written during a core reset or its
+init is performed when the init has finished, on the ``RANGE`` that the reset
+restored. Dump busy falls after the last record of the range has been sent,
+five cycles after that record is loaded into ``egr_data``, and clear busy
+after the last word is cleared. A
 ``RANGE`` whose first address is above its last one makes the command do
 nothing. All 32 bits of a counter count: ``MALFORMED`` and ``OVERRUN`` hold
 at 0xFFFF_FFFF.
@@ -454,8 +471,9 @@ words                                   ``reg_req`` rises is in this dump's
                                         under Where requests meet
 flits at one group per cycle while a    every flit is counted once, before
 dump runs                               or after its word's point; the dump
-                                        takes one flit slot per word, as in
-                                        revision A
+                                        takes one slot per word, which
+                                        costs a full-rate sender five flit
+                                        cycles (see Credits)
 ``COMMAND`` with both bits set          the dump runs and clears its range
 two commands written one after the      the second runs if it is written
 other                                   after a read of ``COMMAND`` has
