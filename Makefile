@@ -18,8 +18,9 @@ include flow/handoff.mk
 
 # Continuous integration: function checks of every level and the revision B
 # bench of both ECO levels, side by side; the front through placement with its
-# floorplan check; the early constraint check of every level; and the edge
-# check of the synchronizer modules
+# floorplan check; the early constraint check of every level; the edge
+# check of the synchronizer modules; and the two checks of the core reset's
+# assertion
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_ECO_FUNCTION := lock,design,bench
@@ -28,7 +29,7 @@ CI_CORES := 3
 
 .PHONY: test test-function test-flow test-early
 .PHONY: $(addprefix test-function-,$(LEVELS) $(CI_ECO_LEVELS))
-test: test-function test-flow test-early sync-check
+test: test-function test-flow test-early sync-check reset-check reg-reset-check
 
 test-function: $(addprefix test-function-,$(LEVELS) $(CI_ECO_LEVELS))
 

@@ -308,7 +308,8 @@ through its reset synchronizer, so a write of 1 that the SAA performs in the
 first three ``reg_clk`` cycles after ``core_rst_n`` rises may leave the bit
 set; clear it after that, or after ``STATUS.CORE_READY`` rises.
 ``STATUS.CORE_READY`` is 1 while the core is out of reset and its init has
-finished.
+finished. It crosses to ``reg_clk`` through a two-stage synchronizer, so it
+rises and falls two or three ``reg_clk`` edges after the core does.
 
 A write to ``COMMAND`` with bit 0 set starts a dump of the counter words from
 ``RANGE`` first to last, in ascending order, and bit 1 is then ignored. A

@@ -170,12 +170,21 @@ acknowledge level back through a two-stage synchronizer into ``reg_clk``. The
 address, write data and read data are held stable while the request and
 acknowledge levels cross, so they need no synchronizer. The core-side half of
 the handshake is reset by ``reg_rst_n``, synchronized into ``core_clk``, and
-not by the core reset. It starts an access only while the core is out of
-reset and its init has finished. If a core reset arrives while it waits for
-the access's answer, it starts the access again once the init has finished,
-because the reset has undone whatever the first attempt changed. Its
-acknowledge and read data registers are not touched by the core reset, so an
-access that the core has answered completes through the reset.
+not by the core reset. It starts an access only while ``core_ready`` is set,
+a register that is cleared by the core reset and set once the init has
+finished. Its state, acknowledge and read data registers and the registers
+that take the front's answer read only registers, never the core reset
+itself (see Resets, clocks and test). ``WINDOWS`` and ``EGRESS`` are read
+from a copy that the unit takes at every edge, so a read that starts before
+``core_ready`` falls returns the copy from before the reset. An access that
+waits for the front's answer starts again only when ``ready_late``, one edge
+behind ``core_ready``, is low. By then any answer that the front gave before
+its reset has arrived, so an access that the front answered completes, and
+one that it did not answer is held until the init has finished and is then
+performed. This holds because the synchronized core reset stays low for at
+least four edges (a pin low for two cycles, then two edges to release), so a
+request sent on the edge before ``core_ready`` falls meets the front still in
+reset. Three would be enough.
 
 Latency
 -------
@@ -304,6 +313,20 @@ clocks. Each reset synchronizer (``saa_reset_sync``) asserts at once and
 releases on the second edge. The partitions and the top's core logic take
 the synchronized core reset as a synchronous reset. ``scan_mode`` bypasses
 the synchronizers.
+
+A synchronizer's output asserts between clock edges, so at the first edge
+after it asserts, each register that the reset clears may take either its
+reset value or its next value. A register that the core reset does not clear
+must therefore never read it, nor a register that it clears asynchronously.
+``make reset-check`` flattens each revision to gates and lists every
+register that breaks this rule, and ``make reg-reset-check`` simulates the
+register unit alone, with each of its registers free to see the reset or
+not at that edge, and checks that every access is acknowledged once with the
+read data of one edge. For the same reason the ready status synchronizer has
+no reset, and the core reset reaches ``STATUS.CORE_READY`` only through
+``core_ready``. The register port reset's assertion can split the core
+side's held address and write data, which load only in idle. Such a value is
+never sent, because the state register is reset at the next edge.
 
 The levels of the register handshake and the core's ready status cross
 through ``saa_sync``, two flops that show at their output the level that

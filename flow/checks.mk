@@ -12,10 +12,10 @@ flat_name = $(FLAT_TOP)$(if $(filter base,$(FLAT_REVISION)),,_$(FLAT_REVISION))
 ECO_CHECK_LEVELS := saa_bank_eco saa_eco
 CHECK_LEVELS := $(LEVELS) $(ECO_CHECK_LEVELS)
 
-.PHONY: checks checks-eco flat-timing flat-timing-eco xcheck sync-check
+.PHONY: checks checks-eco flat-timing flat-timing-eco xcheck sync-check reset-check reg-reset-check
 .PHONY: $(addprefix scan-flush-,$(CHECK_LEVELS)) $(addprefix vt-share-,$(CHECK_LEVELS)) $(addprefix floorplan-check-,$(LEVELS))
 checks: $(addprefix floorplan-check-,$(LEVELS)) $(addprefix scan-flush-,$(LEVELS)) $(addprefix vt-share-,$(LEVELS)) \
-	flat-timing xcheck sync-check ir-drop ir-drop-flat clock-pin-slew checks-eco
+	flat-timing xcheck sync-check reset-check reg-reset-check ir-drop ir-drop-flat clock-pin-slew checks-eco
 
 # The same checks on the ECO revision (the four-state check reads the base RTL only)
 checks-eco: $(addprefix scan-flush-,$(ECO_CHECK_LEVELS)) $(addprefix vt-share-,$(ECO_CHECK_LEVELS)) \
@@ -105,3 +105,14 @@ $(addprefix clock-pin-slew-,$(CLOCK_PIN_TOPS)): clock-pin-slew-%:
 # flatten them away.
 sync-check:
 	SYNC_WORK=$(CHECKS)/sync_check scripts/sync_check.sh
+
+# Registers that the core reset does not set must not read it, since it
+# asserts between edges; both revisions, flattened to gates
+reset-check: eco-rtl
+	RESET_CHECK_WORK=$(CHECKS)/reset_check scripts/reset_check.sh
+	RESET_CHECK_WORK=$(CHECKS)/reset_check scripts/reset_check.sh . designs/saa_eco.json
+
+# Register accesses that meet a core reset, each register of the core-side
+# register unit free to see the reset or not at the edge after it asserts
+reg-reset-check:
+	REG_RESET_WORK=$(CHECKS)/reg_reset_check scripts/reg_reset_check.sh

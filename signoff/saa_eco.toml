@@ -26,12 +26,14 @@ reason = "scan flops are swapped in after the floorplan and the top's chains 24 
 start = "build/saa/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
-# Each asynchronous reset reaches only its synchronizers in functional mode
+# Each asynchronous reset reaches only its synchronizers in functional mode.
+# Their outputs assert between edges, so a register that the core reset does
+# not set reads it only through registers that it does (make reset-check).
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "active-low asynchronous inputs, asserted at once and released through saa_reset_sync in each clock that they reset"
+reason = "active-low asynchronous inputs, released on the second edge of each clock that they reset but asserted between edges, so at the first edge after the assertion each register that the reset sets may take its reset value or its next one; no register that the core reset does not set reads it, and the register unit decides on registers alone, so an access meeting the reset is acknowledged once with the read data of one edge"
 
 [[crossing]]
 scheme = "other"

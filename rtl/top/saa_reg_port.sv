@@ -46,11 +46,13 @@ module saa_reg_port
     .q       (acknowledge_sync)
   );
 
-  // Clear the ready level only on a core reset, so that a register port
-  // reset alone does not show the core as not ready for two cycles.
+  // Synchronize the ready level without a reset: a register port reset
+  // alone must not show the core as not ready, and a core reset reaches
+  // it only through core_ready, a register that changes at core_clk
+  // edges, so read data never samples the core reset between edges.
   saa_sync u_ready_sync (
     .clock   (reg_clk),
-    .reset_n (core_reset_n),
+    .reset_n (1'b1),
     .d       (core_ready),
     .q       (core_ready_sync)
   );
