@@ -91,8 +91,9 @@ from the cycle in which ``tgl_credit`` returns it. The sender holds none after
 a core reset. The SAA returns a credit by holding ``tgl_credit`` high for one
 cycle, at most one each cycle. Once its init has finished, the SAA returns
 eight credits in eight consecutive cycles. A register command held over the
-reset runs first, and delays them by one cycle for a dump and by one cycle
-for each word of a clear. After that it returns one credit for each flit
+reset may start while they are returned; the credits not yet returned then
+wait one cycle for a dump and one cycle for each word of a clear. After that
+it returns one credit for each flit
 that leaves its input queue, so a sender that holds its eight credits can
 send one flit every cycle. A flit's credit normally comes back in the third
 cycle after the flit's cycle (cycle *n* + 3 for a flit in cycle *n*), which
