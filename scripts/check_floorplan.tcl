@@ -391,24 +391,30 @@ if {$level eq "saa"} {
   }
 }
 
-# check that every flop but the synchronizers is scanned
+# Check that every flop but the synchronizers is scanned. A synchronizer flop
+# has an asynchronous reset (no scan flop has one), or is the first stage of
+# a synchronizer module without a reset, which the scan insertion keeps.
 check "scan flops" {
   set scan 0
-  set plain 0
+  set plain {}
   set synchronizers 0
+  set first_stages 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match SDF* $name]} {
       incr scan
     } elseif {[string match DFFASR* $name] || [string match ASYNC_DFF* $name]} {
       incr synchronizers
+    } elseif {[string match DFF* $name] && [string match {*_sync.stage1$*} [$inst getName]]} {
+      incr first_stages
     } elseif {[string match DFF* $name]} {
-      incr plain
+      lappend plain [$inst getName]
     }
   }
-  set flops [expr {$scan + $plain + $synchronizers}]
-  item [expr {$scan > 0 && $scan == $flops - $synchronizers}] "scan flops" \
-    "$scan scan flops of $flops flops, $synchronizers synchronizer flops"
+  set flops [expr {$scan + [llength $plain] + $synchronizers + $first_stages}]
+  item [expr {$scan > 0 && [llength $plain] == 0}] "scan flops" \
+    "$scan scan flops of $flops flops, $synchronizers synchronizer flops with an asynchronous reset,\
+    $first_stages synchronizer first stages without one, [llength $plain] other flops unscanned [lrange $plain 0 3]"
 }
 
 # Return the SI pins and scan_out ports reached from a net through buffers
