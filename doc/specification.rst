@@ -304,6 +304,14 @@ Changes to ``rtl/`` after the freeze:
   close bit at the south end of the strip. The front then needs 5,618 um2
   of cells, which the flow holds in the frozen outline at a start
   utilization of 50.1%.
+- The register unit (``saa_reg_core``, ``saa_reg_port``), called for by the
+  report "Register port hangs when a core reset asserts during an access to
+  a core-side register": the state, acknowledge and read data registers
+  read registers alone, ``WINDOWS`` and ``EGRESS`` are read from a copy taken
+  at every edge, and the ready status synchronizer has no reset (see
+  Register unit, and Resets, clocks and test). The top then needs 985.3 um2
+  of cells at 909 ps, 12.7 um2 more, which its east strip holds in the
+  frozen outline at 50.7%.
 
 Resets, clocks and test
 -----------------------

@@ -67,6 +67,11 @@ r19     saa_bank    ECO         +25.3      0         +7.3      0         0      
 r19     saa         repair      +35.5      0         +6.4      0         0        76,110
 r20     saa         sign-off    +24.9      0         +7.5      0         0        76,111
 r20     saa_eco     sign-off    +24.9      0         +7.5      0         0        76,111
+r21     saa_front   sign-off    +16.1      0         +5.9      0         0        11,212
+r21     saa_bank    sign-off    +25.3      0         +7.3      0         0        10,868
+r21     saa_bank    ECO         +25.3      0         +7.3      0         0        10,868
+r21     saa         sign-off    +18.6      0         +7.8      0         0        76,111
+r21     saa_eco     sign-off    +18.5      0         +7.8      0         0        76,111
 ======  ==========  ==========  =========  ========  ========  ========  =======  ==========
 
 Synthesis rows give the cell area, the others the core area. The routing row
@@ -95,7 +100,9 @@ its sign-off (one toggle input short, read by the repair stage against
 another reference register) and its sixth, the bank and the ECO bank at
 their sign-off, and the top's kept repair round against the sixth front,
 with two slew violations on its tie net left. The r20 rows are the top and
-the ECO top on the frozen outline at their sign-off, with hold at FF.
+the ECO top on the frozen outline at their sign-off, with hold at FF. The
+r21 rows are a dev build of every level from an empty folder after the
+register unit's change, each level at its sign-off with hold at FF.
 
 Records:
 
@@ -119,3 +126,4 @@ Records:
 - r18, the 1.1 GHz grade: the measurement at 909 ps by path class, the repair margins, the repair of scan shift and port hold on the extracted layout, the bank's grid at its SRAMs, the partitions' scan budgets, the bank at SIGNOFF PASS and the front not yet closed (r18_speed_grade.rst)
 - r19, the 1.1 GHz grade on a dev build, the partitions closed: the scan restitch's wire buffers, the repair stages' reference register, the front and the bank at SIGNOFF PASS, the ECO bank, the top and its tie net (r19_closure.rst)
 - r20, the top on the frozen outline and the banks' clock-pin slews: the floorplan check's die item, the top's east strip, bank 0's clock tap, the top at SIGNOFF PASS and the ECO top open on the listed bench item (r20_top_outline.rst)
+- r21, the register unit when a core reset meets an access: the cause, the two reset checks failing before the change and passing after it, every level built again and signed off, and flat timing's miss in scan shift on the top's reset branch (r21_register_reset.rst)

@@ -14,7 +14,7 @@ freeze and the same function, pipeline and cycle counts. A build that passes
 at 909 ps passes every 1.0 GHz limit too (specification, section Speed
 grades), so one build serves both grades. Release 2.0, the release of that
 grade, has not been made yet: see Release 2.0 below for what the dev build
-r20 has reached. Release 1.1 (commit `6dc5e9d`, run r17) stays the signed-off
+r21 has reached. Release 1.1 (commit `6dc5e9d`, run r17) stays the signed-off
 release at 1.0 GHz and is built from its commit.
 
 ![Routed top with its partitions merged](runs/r16/saa_final_merged.png)
@@ -29,35 +29,37 @@ Release 2.0 is the 1.1 GHz grade of the specification's section Speed
 grades: `core_clk` at 909 ps at SS, the same function, outline, pipeline
 and cycle counts, and the port budgets derived again from the 879 ps that
 a level-to-level path has after the 30 ps of uncertainty (specification,
-Port budgets). It has not been released. Run records r18 to r20 give the
+Port budgets). It has not been released. Run records r18 to r21 give the
 measurement at 909 ps and each attempt, with its paths and the reason for
-the next. Where the dev build stands (r19 for the partitions, whose
-databases r20 left byte-equal; r20 for the top and the ECO top):
+the next. Where the dev build stands: r21 built every level from an empty
+folder after the register unit's change (Outline at RTL freeze in the
+specification). The partitions' sign-off in r21 gives the same figures as
+in r19:
 
 | Configuration | State on the dev build | Setup at SS | Hold at FF | Run |
 | --- | --- | --- | --- | --- |
-| `saa_front` | SIGNOFF PASS (`signoff run --record`): 19.45 mW, SLVT 6.1%, own drop 0.26% VDD and 0.22% VSS, scan flush 8 of 8 chains | +16.1 ps (sign-off) | +5.9 ps (sign-off) | r19 |
-| `saa_bank` | SIGNOFF PASS (`signoff run --record`): 63.88 mW, SLVT 6.3%, own drop 0.23% VDD and 0.27% VSS at the specification's SRAM power, scan flush 4 of 4 chains | +25.3 ps (sign-off) | +7.3 ps (sign-off) | r19 |
-| `saa` | SIGNOFF PASS (`signoff run --record`, 29 passed): die 232.20 x 328.86 um on the outline at RTL freeze, 291.94 mW; scan flush 27 of 27 chains, SLVT 4.9%, own drop 0.35% VDD and 0.38% VSS, every partition clock pin within 0.3 ps of its views' slew | +24.9 ps (sign-off) | +7.5 ps (sign-off) | r20 |
-| `saa_bank_eco` | SIGNOFF OPEN (`--record` wrote its figures): every check passes but the revision B bench run `+test=random +seed=9 +then=eco_dumps`, which stops on its own set-up check at 909 ps, and the gate-level runs, coverage and mutants that need it; all are listed in `signoff/pending`. 1 cell added, 1 removed, 0 moved | +25.3 ps (sign-off) | +7.3 ps (sign-off) | r19 |
-| `saa_eco` | SIGNOFF OPEN (`--record` wrote its figures): `goals` and every other check pass but the same listed bench item with its gate-level runs, coverage and mutants, and `levels`, which waits on the ECO bank. 22 cells added, 11 removed, 0 moved (22 of 300); scan flush 27 of 27, SLVT 4.9%, own drop 0.35% and 0.38%, clock pins within 0.3 ps | +24.9 ps (sign-off) | +7.5 ps (sign-off) | r20 |
+| `saa_front` | SIGNOFF PASS (`signoff run --record`): 19.45 mW, SLVT 6.1%, own drop 0.26% VDD and 0.22% VSS, scan flush 8 of 8 chains | +16.1 ps (sign-off) | +5.9 ps (sign-off) | r19, r21 |
+| `saa_bank` | SIGNOFF PASS (`signoff run --record`): 63.88 mW, SLVT 6.3%, own drop 0.23% VDD and 0.27% VSS at the specification's SRAM power, scan flush 4 of 4 chains | +25.3 ps (sign-off) | +7.3 ps (sign-off) | r19, r21 |
+| `saa` | SIGNOFF PASS (`signoff run --record`, 29 passed): die 232.20 x 328.86 um on the outline at RTL freeze, 292.01 mW; scan flush 27 of 27 chains, SLVT 4.4%, own drop 0.38% VDD and 0.46% VSS, every partition clock pin within 0.3 ps of its views' slew. Flat timing fails in mode shift at SS by 6.0 ps (see below) | +18.6 ps (sign-off) | +7.8 ps (sign-off) | r21 |
+| `saa_bank_eco` | SIGNOFF OPEN (`--record` wrote its figures): every check passes but the revision B bench run `+test=random +seed=9 +then=eco_dumps`, which stops on its own set-up check at 909 ps, and the gate-level runs, coverage and mutants that need it; all are listed in `signoff/pending`. 1 cell added, 1 removed, 0 moved | +25.3 ps (sign-off) | +7.3 ps (sign-off) | r19, r21 |
+| `saa_eco` | SIGNOFF OPEN (`--record` wrote its figures): `goals` and every other check pass but the same listed bench item with its gate-level runs, coverage and mutants, and `levels`, which waits on the ECO bank. 16 cells added, 3 removed, 0 moved (16 of 300); 292.01 mW | +18.5 ps (sign-off) | +7.8 ps (sign-off) | r21 |
 
 Both grades side by side, revision A (release 1.1 is signed off; the
 1.1 GHz column is the dev build, not a release):
 
-| Target | Limit | 1.0 GHz, release 1.1 (r17) | 1.1 GHz, dev build (r19, r20) |
+| Target | Limit | 1.0 GHz, release 1.1 (r17) | 1.1 GHz, dev build (r21) |
 | --- | --- | --- | --- |
 | `core_clk` at SS | 1000 ps, 909 ps | 1000 ps | 909 ps |
-| Setup at SS (sign-off) | at least 0 | front +35.3, bank +2.3, top +18.2 ps | front +16.1, bank +25.3 (r19), top +24.9 ps (r20) |
-| Hold at FF (sign-off) | at least 0 | front +7.0, bank +7.3, top +7.4 ps | front +5.9, bank +7.3 (r19), top +7.5 ps (r20) |
-| Flat timing, setup at SS and hold at FF | at least 0 | +6.3 ps, +6.1 ps | +24.7 ps, +5.9 ps (r20) |
-| Levels' mean clock arrivals | within 50 ps, 45 ps | 28.1 ps | 27.8 ps (r20) |
-| Die of the top | the outline at RTL freeze | 232.200 x 328.860 um | 232.200 x 328.860 um (r20) |
-| SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.2% | front 6.1%, bank 6.3% (r19), top 4.9% (r20) |
-| Power (sign-off, partitions at their own) | none | top 265.9 mW | top 291.94 mW (r20) |
-| Whole-design drop at the command's power | at most 3% | 1.09% VDD, 1.22% VSS (r16) | 1.20% VDD, 1.34% VSS (r20) |
-| Groups per cycle, closing flit to first record | 1.0, at most 14 cycles | 1.0, 12 | 1.0, 12 (r20) |
-| Sign-off | SIGNOFF PASS | all five PASS | front, bank (r19) and top (r20) PASS; ECO bank (r19) and ECO top (r20) open on the listed bench item |
+| Setup at SS (sign-off) | at least 0 | front +35.3, bank +2.3, top +18.2 ps | front +16.1, bank +25.3, top +18.6 ps |
+| Hold at FF (sign-off) | at least 0 | front +7.0, bank +7.3, top +7.4 ps | front +5.9, bank +7.3, top +7.8 ps |
+| Flat timing, setup at SS and hold at FF | at least 0 | +6.3 ps, +6.1 ps | mode func +17.9 ps, +5.9 ps; mode shift -6.0 ps at SS, a miss (below) |
+| Levels' mean clock arrivals | within 50 ps, 45 ps | 28.1 ps | 34.3 ps |
+| Die of the top | the outline at RTL freeze | 232.200 x 328.860 um | 232.200 x 328.860 um |
+| SLVT share per level | at most 35% | front 5.8%, bank 4.1%, top 4.2% | front 6.1%, bank 6.3%, top 4.4% |
+| Power (sign-off, partitions at their own) | none | top 265.9 mW | top 292.01 mW |
+| Whole-design drop at the command's power | at most 3% | 1.09% VDD, 1.22% VSS (r16) | 1.20% VDD, 1.34% VSS |
+| Groups per cycle, closing flit to first record | 1.0, at most 14 cycles | 1.0, 12 | 1.0, 12 |
+| Sign-off | SIGNOFF PASS | all five PASS | front, bank and top PASS; ECO bank and ECO top open on the listed bench item |
 
 Open for release 2.0:
 
@@ -72,9 +74,19 @@ Open for release 2.0:
   while the row stands.
 - The front's mutant survivor 12 stays listed (run record r17): the bench
   is locked for this grade.
-- Not run again in r20: the partitions' own checks (their databases are
-  byte-equal to r19's, where they passed). `make xcheck` and `make
-  sync-check`, which read the RTL alone, pass on this checkout (r20).
+- Flat timing (`make flat-timing`) fails in mode shift at SS on the top of
+  r21: the path from `core_rst_n` through the reset synchronizer's bypass
+  to the front's registers arrives at 898.0 ps against the bound of 909 ps
+  less 17.0 ps of setup (-6.0 ps; -6.2 ps at the ECO top). On the routed
+  top the inverter that drives `core_reset_n` stands 127 um south of the
+  bypass multiplexer, so the branch to the front runs south and back
+  north. The top's flow and
+  its sign-off time the path against the front's view, whose setup arc
+  takes off the front's clock insertion while the bound ignores clock
+  latency, and read +248.3 ps. A trial on a copy of the routed top, with
+  an inverter beside the multiplexer for that branch, read +140.4 ps on
+  that path and kept the top's other figures (run record r21); it is not
+  part of the flow yet.
 
 ## Release 1.1 at 1.0 GHz: targets and results
 
@@ -167,16 +179,19 @@ again from an empty folder with the same figures.
 The RTL is frozen at commit `b9c6708`. A later change to `rtl/` must name the
 report, review finding or failing test that calls for it, and the
 specification records the outline of every level at the freeze, which the
-sign-off configurations hold as goals. One change has been made since, to
-the front's input queue, called for by the front's setup in its sign-off
-report of r10 (specification, Outline at RTL freeze). Revision B changes
+sign-off configurations hold as goals. Two changes have been made since
+(specification, Outline at RTL freeze): the front's input queue, called
+for by the front's setup in its sign-off report of r10, and the register
+unit, called for by the report "Register port hangs when a core reset
+asserts during an access to a core-side register" (commit `842283a`, run
+r21). Revision B changes
 nothing in `rtl/`: its RTL is the three patches in `eco/`. The commits after
 release 1.0 change no RTL. They change the flow where r16 says, add `make release`, add bench
 checks (the counter macro model's read and write pairs, the tests of review
 row B3 and of saturated dumps in revision B), and add own checks. The
-commits after release 1.1 change no RTL either: they set `core_clk` to
-909 ps, derive the port budgets again, and change the flow where run
-records r18 to r20 say.
+commits after release 1.1 set `core_clk` to 909 ps, derive the port
+budgets again, change the flow where run records r18 to r20 say, and make
+the register unit's change of r21.
 
 The project's own scripts cover what the `signoff` command does not: the
 scan shift simulation through every chain (`make scan-flush-LEVEL`), flat
@@ -184,6 +199,10 @@ timing across the hierarchy with the mean clock arrival of every level
 (`make flat-timing`), the SLVT share (`make vt-share-LEVEL`), the
 four-state check of the top's control outputs after reset (`make xcheck`),
 the edge check of the two synchronizer modules alone (`make sync-check`),
+the check that no register reads an asserting core reset that does not set
+it, on both revisions flattened to gates (`make reset-check`), the
+simulation of the register unit with a core reset meeting each access
+(`make reg-reset-check`),
 the static drop of each level with the specification's SRAM power
 (`make ir-drop`) and of the whole design in one network
 (`make ir-drop-flat`), the partitions' clock-pin slews on the routed top
@@ -209,7 +228,7 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make -j6 --output-sync=target test` | the CI test: function checks with coverage and mutants at every level and the revision B bench of both ECO levels, side by side, the front through placement with its floorplan check, the early constraint check of every level, and the synchronizer edge check |
+| `make -j6 --output-sync=target test` | the CI test: function checks with coverage and mutants at every level and the revision B bench of both ECO levels, side by side, the front through placement with its floorplan check, the early constraint check of every level, the synchronizer edge check and the two reset assertion checks |
 | `make synth` | synthesis of every level into `build/LEVEL/synth/` |
 | `make place` | floorplan, power grid and placement of every level |
 | `make final-LEVEL views-LEVEL` | clock tree, routing, repair on the extracted layout, GDS and hand-off views of a level |
