@@ -19,8 +19,8 @@ include flow/handoff.mk
 # Continuous integration: function checks of every level and the revision B
 # bench of both ECO levels, side by side; the front through placement with its
 # floorplan check; the early constraint check of every level; the edge
-# check of the synchronizer modules; and the two checks of the core reset's
-# assertion
+# check of the synchronizer modules; the two checks of the core reset's
+# assertion; and the layout rule measures on their test layouts
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_ECO_FUNCTION := lock,design,bench
@@ -29,7 +29,7 @@ CI_CORES := 3
 
 .PHONY: test test-function test-flow test-early
 .PHONY: $(addprefix test-function-,$(LEVELS) $(CI_ECO_LEVELS))
-test: test-function test-flow test-early sync-check reset-check reg-reset-check
+test: test-function test-flow test-early sync-check reset-check reg-reset-check test-layout-rules
 
 test-function: $(addprefix test-function-,$(LEVELS) $(CI_ECO_LEVELS))
 

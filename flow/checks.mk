@@ -15,11 +15,13 @@ CHECK_LEVELS := $(LEVELS) $(ECO_CHECK_LEVELS)
 .PHONY: checks checks-eco flat-timing flat-timing-eco xcheck sync-check reset-check reg-reset-check
 .PHONY: $(addprefix scan-flush-,$(CHECK_LEVELS)) $(addprefix vt-share-,$(CHECK_LEVELS)) $(addprefix floorplan-check-,$(LEVELS))
 checks: $(addprefix floorplan-check-,$(LEVELS)) $(addprefix scan-flush-,$(LEVELS)) $(addprefix vt-share-,$(LEVELS)) \
-	flat-timing xcheck sync-check reset-check reg-reset-check ir-drop ir-drop-flat clock-pin-slew checks-eco
+	flat-timing xcheck sync-check reset-check reg-reset-check ir-drop ir-drop-flat clock-pin-slew \
+	$(addprefix layout-rules-,$(LEVELS)) checks-eco
 
 # The same checks on the ECO revision (the four-state check reads the base RTL only)
 checks-eco: $(addprefix scan-flush-,$(ECO_CHECK_LEVELS)) $(addprefix vt-share-,$(ECO_CHECK_LEVELS)) \
-	flat-timing-eco $(addprefix ir-drop-,$(ECO_CHECK_LEVELS)) clock-pin-slew-saa_eco
+	flat-timing-eco $(addprefix ir-drop-,$(ECO_CHECK_LEVELS)) clock-pin-slew-saa_eco \
+	$(addprefix layout-rules-,$(ECO_CHECK_LEVELS))
 
 flat-timing-eco:
 	$(MAKE) flat-timing FLAT_REVISION=eco
@@ -116,3 +118,45 @@ reset-check: eco-rtl
 # register unit free to see the reset or not at the edge after it asserts
 reg-reset-check:
 	REG_RESET_WORK=$(CHECKS)/reg_reset_check scripts/reg_reset_check.sh
+
+# Whole-die layout rule measures of each level's final GDS: no bend on M4 to
+# M7, and the gaps at short edges of M2, M3, M8 and M9 by the design rule
+# manual's classes of edge length (scripts/layout_rules.py says which rules).
+# A GDS that is missing, or a run that leaves no verdict, fails.
+layout_top = $(patsubst %_eco,%,$(1))
+
+.PHONY: layout-rules $(addprefix layout-rules-,$(CHECK_LEVELS)) test-layout-rules
+layout-rules: $(addprefix layout-rules-,$(CHECK_LEVELS))
+
+$(addprefix layout-rules-,$(CHECK_LEVELS)): layout-rules-%:
+	@mkdir -p $(CHECKS)/layout_rules
+	@test -s $(BUILD)/$*/6_final.gds || { echo "layout-rules: $* has no final GDS"; exit 1; }
+	@rm -f $(CHECKS)/layout_rules/$*.rpt
+	klayout -b -r scripts/layout_rules.py -rd gds=$(BUILD)/$*/6_final.gds -rd top=$(call layout_top,$*) \
+	  -rd report=$(CHECKS)/layout_rules/$*.rpt > $(CHECKS)/layout_rules/$*.log 2>&1 || true
+	@grep -v '^  ' $(CHECKS)/layout_rules/$*.rpt 2>/dev/null | grep -v ' 0$$' || true
+	@tail -1 $(CHECKS)/layout_rules/$*.rpt 2>/dev/null | grep -qx 'layout_rules: PASS' || \
+	  { echo "layout-rules: $* FAIL (report $(CHECKS)/layout_rules/$*.rpt, log $(CHECKS)/layout_rules/$*.log)"; exit 1; }
+	@echo "layout-rules: $* PASS"
+
+# The measures on test layouts: the clean one must pass, and the one with a
+# fault of each kind must give exactly the counts that its generator lists
+test-layout-rules:
+	@rm -rf $(CHECKS)/layout_rules_test; mkdir -p $(CHECKS)/layout_rules_test
+	klayout -b -r tests/layout_rules/cases.py -rd out=$(CHECKS)/layout_rules_test > $(CHECKS)/layout_rules_test/cases.log 2>&1
+	@status=0; \
+	for kind in clean bad; do \
+	  klayout -b -r scripts/layout_rules.py -rd gds=$(CHECKS)/layout_rules_test/$$kind.gds -rd top=CASES \
+	    -rd report=$(CHECKS)/layout_rules_test/$$kind.rpt > $(CHECKS)/layout_rules_test/$$kind.log 2>&1 || true; \
+	done; \
+	if ! tail -1 $(CHECKS)/layout_rules_test/clean.rpt 2>/dev/null | grep -qx 'layout_rules: PASS'; then \
+	  echo "test-layout-rules: the clean layout did not pass"; status=1; fi; \
+	if ! tail -1 $(CHECKS)/layout_rules_test/bad.rpt 2>/dev/null | grep -qx 'layout_rules: FAIL'; then \
+	  echo "test-layout-rules: the layout with faults did not fail"; status=1; fi; \
+	grep '^layout_rules CASES [^ ]* [1-9]' $(CHECKS)/layout_rules_test/bad.rpt 2>/dev/null | grep -v ' faults ' \
+	  | awk '{print $$3, $$4}' | sort > $(CHECKS)/layout_rules_test/bad.found; \
+	if ! sort $(CHECKS)/layout_rules_test/bad.expected | cmp -s - $(CHECKS)/layout_rules_test/bad.found; then \
+	  echo "test-layout-rules: counts on the layout with faults differ from those expected:"; \
+	  diff <(sort $(CHECKS)/layout_rules_test/bad.expected) $(CHECKS)/layout_rules_test/bad.found; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "test-layout-rules: FAIL"; exit 1; fi; \
+	echo "test-layout-rules: PASS, the layout with faults gave"; cat $(CHECKS)/layout_rules_test/bad.found

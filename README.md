@@ -210,7 +210,14 @@ the static drop of each level with the specification's SRAM power
 against those that their views assume (`make clock-pin-slew`) and the
 floorplan and scan check, which also holds each level's die to the outline
 at RTL freeze (`make check-floorplan-LEVEL`, or
-`make floorplan-check-LEVEL` on what the flow has left). `make checks` runs
+`make floorplan-check-LEVEL` on what the flow has left), and the layout
+rule measures over each level's whole final GDS (`make layout-rules`): no
+bend on M4 to M7, and the gaps at short edges of M2, M3, M8 and M9 by the
+design rule manual's classes of edge length. The command's drc runs the
+kit's deck on some windows of a large die only, and that deck's code for
+the spacing rules of M1 to M3 misses an end of 36 nm or less near a longer
+edge; the measures stand in for those rules, and `signoff/pending` lists
+the item with its reason. `make checks` runs
 them all on both revisions, the floorplan check on revision A (`make
 checks-eco` runs them on revision B alone, with the ECO top and bank and
 the shared front). `scripts/path_classes.tcl` groups a stage database's
@@ -229,7 +236,7 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make -j6 --output-sync=target test` | the CI test: function checks with coverage and mutants at every level and the revision B bench of both ECO levels, side by side, the front through placement with its floorplan check, the early constraint check of every level, the synchronizer edge check and the two reset assertion checks |
+| `make -j6 --output-sync=target test` | the CI test: function checks with coverage and mutants at every level and the revision B bench of both ECO levels, side by side, the front through placement with its floorplan check, the early constraint check of every level, the synchronizer edge check, the two reset assertion checks and the layout rule measures on a clean test layout and on one with a fault of each kind |
 | `make synth` | synthesis of every level into `build/LEVEL/synth/` |
 | `make place` | floorplan, power grid and placement of every level |
 | `make final-LEVEL views-LEVEL` | clock tree, routing, repair on the extracted layout, GDS and hand-off views of a level |
@@ -240,6 +247,7 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make views` | the hand-off folders of both revisions, `build/handoff/revision_a` and `revision_b`, each with a checksum manifest |
 | `make picture` | the picture of the routed top with its partitions merged |
 | `make checks` | the own scripts on every level of both revisions (`make checks-eco` for revision B alone) |
+| `make layout-rules-LEVEL` | the layout rule measures over a level's whole final GDS: no bend on M4 to M7, and the gaps at short edges of M2, M3, M8 and M9 |
 | `scripts/compare_builds.sh A B` | stage-by-stage comparison of two build folders: each stage's input list and database checksum |
 | `scripts/stage_times.sh BUILD` | each flow stage's time and peak memory in a build folder, from the time file beside its log |
 | `make check-floorplan-LEVEL` | the floorplan and scan check of a placed level |
