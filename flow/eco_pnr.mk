@@ -105,6 +105,7 @@ $(call eco_build,$(1))/5_eco.odb: $(call eco_build,$(1))/stamps/5_eco
 # added and moved cells against the budget
 $(call eco_build,$(1))/stamps/6_final: FORCE $(call eco_build,$(1))/5_eco.odb
 	$$(call content_stamp,$$@,$(call eco_build,$(1))/5_eco.odb $(call eco_level_inputs,$(1)) flow/common/finish.tcl \
+	  flow/common/pad_growth.tcl flow/common/pad_spacing.py flow/common/strap_vias.tcl \
 	  flow/common/report.tcl flow/common/picture.py flow/common/eco_count.tcl flow/common/fixed_dates.py $(call supply_pins,$(1)) \
 	  $(if $(filter saa,$(1)),$(call eco_build,saa_bank)/6_final.gds $(BUILD)/saa_front/6_final.gds),$(1))
 $(call eco_build,$(1))/6_final.odb: $(call eco_build,$(1))/stamps/6_final

@@ -147,6 +147,7 @@ $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/stamps/5_eco
 
 $(BUILD)/$(1)/stamps/6_final: FORCE $(BUILD)/$(1)/5_eco.odb $(if $(filter saa,$(1)),$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.odb))
 	$$(call content_stamp,$$@,$(BUILD)/$(1)/5_eco.odb $(call level_inputs,$(1)) flow/common/finish.tcl \
+	  flow/common/pad_growth.tcl flow/common/pad_spacing.py flow/common/strap_vias.tcl \
 	  flow/common/report.tcl flow/common/picture.py flow/common/fixed_dates.py $(call supply_pins,$(1)) \
 	  $(if $(filter saa,$(1)),$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.gds)),$(1))
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/6_final
