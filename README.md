@@ -63,7 +63,21 @@ Both grades side by side, revision A (release 1.1 is signed off; the
 | Groups per cycle, closing flit to first record | 1.0, at most 14 cycles | 1.0, 12 | 1.0, 12 |
 | Sign-off | SIGNOFF PASS | all five PASS | front, bank and top PASS; ECO bank and ECO top open on the listed bench item |
 
+Run r23 (record `runs/r23_layout_rules.rst`) mends two layout faults that
+the command's sign-off did not show on r22: M6 bent at 16 corners of the
+top, under the window grid's vias at its M5 straps' ends, and M3 pads of
+the grid's via stacks stood 21 nm from wires where the design rule manual
+asks 25 nm (bank 1,716, front 5,239, top 2,039). The final stage of every
+level now removes such vias and grows such pads, and `make layout-rules`
+passes on the bank, the front and the top so built. No level has been
+signed off on that layout yet: the table above gives r21 and r22, whose
+layouts have these faults.
+
 Open for release 2.0:
+
+- The layout of r23 (flow of commit `e402190`) has no sign-off run at any
+  level, the ECO bank and the ECO top are not built on it, and the own
+  checks but the layout rule measures are not run on it.
 
 - The release run, from a clean clone with a copy of the locked limits
   beside it and an empty build folder, and its comparison with the dev
