@@ -80,3 +80,7 @@ What was not run
 - The top's setup and hold after the final stage are not read again; the
   final stage changes supply metal only (8 vias fewer, pads 3 or 4 nm
   taller), and no signal wire or cell.
+
+Files: ``runs/r23/saa_final_merged.png`` (``make picture``, the top with
+its partitions merged) and ``runs/r23/layout_rules_saa.rpt`` (the top's
+report of ``make layout-rules-saa``).
