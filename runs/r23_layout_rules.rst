@@ -68,6 +68,11 @@ The top's final stage log::
     remove_overhanging_vias: removed 8 vias
     pad_spacing: 83822 pads, 2039 with a gap fault at an end, 2039 grown, 0 that no growth clears
 
+``signoff run signoff/saa.toml --only drc,routing --seed 1`` on the top
+(seed 1 draws windows that cover the first place of the M6 bends): routing
+PASS (5 of 5 items). Its drc was stopped unfinished, after 49 of its 159
+windows, and gives no verdict.
+
 What was not run
 ----------------
 
