@@ -14,8 +14,11 @@ freeze and the same function, pipeline and cycle counts. A build that passes
 at 909 ps passes every 1.0 GHz limit too (specification, section Speed
 grades), so one build serves both grades. Release 2.0, the release of that
 grade, has not been made yet: see Release 2.0 below for what the dev build
-r22 has reached. Release 1.1 (commit `6dc5e9d`, run r17) stays the signed-off
-release at 1.0 GHz and is built from its commit.
+r24 has reached. Release 1.1 (commit `6dc5e9d`, run r17) stays the signed-off
+release at 1.0 GHz and is built from its commit. Release 1.1's GDS was made
+by the final stage before it removed supply vias drawn past their strap and
+grew the M3 pads at short gaps, and has not been measured by `make
+layout-rules`.
 
 ![Routed top with its partitions merged](runs/r16/saa_final_merged.png)
 
@@ -29,27 +32,34 @@ Release 2.0 is the 1.1 GHz grade of the specification's section Speed
 grades: `core_clk` at 909 ps at SS, the same function, outline, pipeline
 and cycle counts, and the port budgets derived again from the 879 ps that
 a level-to-level path has after the 30 ps of uncertainty (specification,
-Port budgets). It has not been released. Run records r18 to r22 give the
+Port budgets). It has not been released. Run records r18 to r24 give the
 measurement at 909 ps and each attempt, with its paths and the reason for
-the next. Where the dev build stands: r21 built every level from an empty
-folder after the register unit's change (Outline at RTL freeze in the
-specification), and r22 laid out the top and the ECO top again once the
-top's flow held its part of the core reset's path through the synchronizer
-bypass to its budget (specification, Port budgets). The partitions' sign-off
-in r21 gives the same figures as in r19:
+the next. Where the dev build stands: r24 (record
+`runs/r24_layout_rules.rst`) is the build on the flow of commit `e402190`,
+whose final stage removes supply vias that the GDS draws past their strap
+and grows the grid's M3 pads where a short end stands closer to a wire than
+the design rule manual asks. On r24 the front and the bank give SIGNOFF
+PASS and the ECO bank SIGNOFF OPEN on listed items only, and `make
+layout-rules` passes on the front, the bank, the top and the ECO bank. The
+top's sign-off on r24 has not finished (every check that ended passed; drc,
+gate-level simulation, mutants and goals had not ended), and the ECO top is
+not built on r24 yet, so the rows of the top and the ECO top give r22,
+whose layouts have the faults that the mend removes. The own checks in the
+partitions' rows (SLVT, own drop, scan flush) are those of r19 and r21;
+`make checks` has not been run on r24:
 
 | Configuration | State on the dev build | Setup at SS | Hold at FF | Run |
 | --- | --- | --- | --- | --- |
-| `saa_front` | SIGNOFF PASS (`signoff run --record`): 19.45 mW, SLVT 6.1%, own drop 0.26% VDD and 0.22% VSS, scan flush 8 of 8 chains | +16.1 ps (sign-off) | +5.9 ps (sign-off) | r19, r21 |
-| `saa_bank` | SIGNOFF PASS (`signoff run --record`): 63.88 mW, SLVT 6.3%, own drop 0.23% VDD and 0.27% VSS at the specification's SRAM power, scan flush 4 of 4 chains | +25.3 ps (sign-off) | +7.3 ps (sign-off) | r19, r21 |
+| `saa_front` | SIGNOFF PASS (`signoff run --record`): 19.45 mW, SLVT 6.1%, own drop 0.26% VDD and 0.22% VSS, scan flush 8 of 8 chains | +16.1 ps (sign-off) | +5.9 ps (sign-off) | r24; own checks r19, r21 |
+| `saa_bank` | SIGNOFF PASS (`signoff run --record`): 63.88 mW, SLVT 6.3%, own drop 0.23% VDD and 0.27% VSS at the specification's SRAM power, scan flush 4 of 4 chains | +25.3 ps (sign-off) | +7.3 ps (sign-off) | r24; own checks r19, r21 |
 | `saa` | SIGNOFF PASS (`signoff run --record`, 29 passed): die 232.20 x 328.86 um on the outline at RTL freeze, 292.03 mW; scan flush 27 of 27 chains, SLVT 4.4%, own drop 0.39% VDD and 0.40% VSS, every partition clock pin within 0.2 ps of its views' slew; flat timing passes in both modes | +20.1 ps (sign-off) | +2.1 ps (sign-off) | r22 |
-| `saa_bank_eco` | SIGNOFF OPEN (`--record` wrote its figures): every check passes but the revision B bench run `+test=random +seed=9 +then=eco_dumps`, which stops on its own set-up check at 909 ps, and the gate-level runs, coverage and mutants that need it; all are listed in `signoff/pending`. 1 cell added, 1 removed, 0 moved | +25.3 ps (sign-off) | +7.3 ps (sign-off) | r19, r21 |
+| `saa_bank_eco` | SIGNOFF OPEN (`--record` wrote its figures): every check passes but the revision B bench run `+test=random +seed=9 +then=eco_dumps`, which stops on its own set-up check at 909 ps, and the gate-level runs, coverage and mutants that need it; all are listed in `signoff/pending`. 1 cell added, 1 removed, 0 moved | +25.3 ps (sign-off) | +7.3 ps (sign-off) | r24 |
 | `saa_eco` | SIGNOFF OPEN (`--record` wrote its figures): `goals` and every other check pass but the same listed bench item with its gate-level runs, coverage and mutants, and `levels`, which waits on the ECO bank. 22 cells added, 3 removed, 0 moved (22 of 300); 292.03 mW; flat timing passes in both modes | +20.1 ps (sign-off) | +7.1 ps (sign-off) | r22 |
 
 Both grades side by side, revision A (release 1.1 is signed off; the
 1.1 GHz column is the dev build, not a release):
 
-| Target | Limit | 1.0 GHz, release 1.1 (r17) | 1.1 GHz, dev build (partitions r21, tops r22) |
+| Target | Limit | 1.0 GHz, release 1.1 (r17) | 1.1 GHz, dev build (partitions r21 and r24, tops r22) |
 | --- | --- | --- | --- |
 | `core_clk` at SS | 1000 ps, 909 ps | 1000 ps | 909 ps |
 | Setup at SS (sign-off) | at least 0 | front +35.3, bank +2.3, top +18.2 ps | front +16.1, bank +25.3, top +20.1 ps |
@@ -63,21 +73,13 @@ Both grades side by side, revision A (release 1.1 is signed off; the
 | Groups per cycle, closing flit to first record | 1.0, at most 14 cycles | 1.0, 12 | 1.0, 12 |
 | Sign-off | SIGNOFF PASS | all five PASS | front, bank and top PASS; ECO bank and ECO top open on the listed bench item |
 
-Run r23 (record `runs/r23_layout_rules.rst`) mends two layout faults that
-the command's sign-off did not show on r22: M6 bent at 16 corners of the
-top, under the window grid's vias at its M5 straps' ends, and M3 pads of
-the grid's via stacks stood 21 nm from wires where the design rule manual
-asks 25 nm (bank 1,716, front 5,239, top 2,039). The final stage of every
-level now removes such vias and grows such pads, and `make layout-rules`
-passes on the bank, the front and the top so built. No level has been
-signed off on that layout yet: the table above gives r21 and r22, whose
-layouts have these faults.
-
 Open for release 2.0:
 
-- The layout of r23 (flow of commit `e402190`) has no sign-off run at any
-  level, the ECO bank and the ECO top are not built on it, and the own
-  checks but the layout rule measures are not run on it.
+- On the r24 layout: the top's sign-off and its drc with `--seed 1` have
+  not finished, the ECO top is not built, so neither it nor its sign-off,
+  drc with `--seed 1` and layout rule measure has a result, `make checks`
+  and the hand-off folders of both revisions are not made, and the figures
+  of the top and the ECO top above are r22's.
 
 - The release run, from a clean clone with a copy of the locked limits
   beside it and an empty build folder, and its comparison with the dev
@@ -98,7 +100,11 @@ The trial ECO of run r21 on the routed top, an inverter beside the bypass
 multiplexer for the core reset's branch to the front, is kept as
 `runs/r21/reset_branch_trial.tcl`, outside the flow, the build and CI. The
 layout of r22 does not need it; it runs at commit `3980310`, on a copy of
-that commit's routed top.
+that commit's routed top. `runs/r24/before.sh`, also outside the build and
+CI, makes the layouts of the flow of commit `b0e61e0`, before the final
+stage's via and pad mends, from a build folder's routed databases, in a
+tree of that commit that it unpacks, and measures them with `make
+layout-rules`' script; the new layout does not need it.
 
 ## Release 1.1 at 1.0 GHz: targets and results
 
