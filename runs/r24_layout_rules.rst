@@ -73,11 +73,13 @@ saa_bank      M3.S.2 1,716                                none: PASS
 saa_front     M3.S.2 5,239                                none: PASS
 saa           M6.AUX.3 16, M3.S.2 14,142                  none: PASS
 saa_bank_eco  M3.S.2 1,716                                none: PASS
-saa_eco       not measured                                not built
+saa_eco       M6.AUX.3 16, M3.S.2 14,148                  not built
 ============  ==========================================  ==============
 
 The tops' counts take in their partitions, merged into the top's GDS:
-14,142 = 2,039 of the top's own + 5,239 + 4 x 1,716.
+14,142 = 2,039 of the top's own + 5,239 + 4 x 1,716. The ECO top's "before"
+layout (the ECO stages of ``b0e61e0`` on that commit's final top, 16 cells
+added, 15 new nets and 22 of the base's routed again) has 6 more.
 
 Sign-off
 --------
@@ -127,8 +129,7 @@ What was not run
   built); the bank alone was built so, and equals r23's.
 - The top's and the ECO top's full sign-off, the tops' drc with ``--seed
   1`` to its end, the ECO top's build and layout rule measure, ``make
-  checks`` and ``make handoff``. The ECO top's "before" layout was also
-  being built by ``runs/r24/before.sh`` and has no count.
+  checks`` and ``make handoff``.
 - The command's drc still reads 36 windows or a fifth of a die, and its
   deck (the one written into each run's drc folder) still has the code for
   M1.S.2 to M1.S.5 that drops markers touching an edge of the other length
