@@ -74,6 +74,12 @@ r21     saa         sign-off    +18.6      0         +7.8      0         0      
 r21     saa_eco     sign-off    +18.5      0         +7.8      0         0        76,111
 r22     saa         sign-off    +20.1      0         +2.1      0         0        76,111
 r22     saa_eco     sign-off    +20.1      0         +7.1      0         0        76,111
+r24     saa_front   sign-off    +16.1      0         +5.9      0         0        11,212
+r24     saa_bank    sign-off    +25.3      0         +7.3      0         0        10,868
+r24     saa_bank    ECO         +25.3      0         +7.3      0         0        10,868
+r25     saa_front   sign-off    +16.1      0         +5.9      0         0        11,212
+r25     saa_bank    sign-off    +25.3      0         +7.3      0         0        10,868
+r25     saa_bank    ECO         +25.3      0         +7.3      0         0        10,868
 ======  ==========  ==========  =========  ========  ========  ========  =======  ==========
 
 Synthesis rows give the cell area, the others the core area. The routing row
@@ -106,7 +112,11 @@ the ECO top on the frozen outline at their sign-off, with hold at FF. The
 r21 rows are a dev build of every level from an empty folder after the
 register unit's change, each level at its sign-off with hold at FF. The
 r22 rows are the top and the ECO top laid out again once the top's flow
-held the core reset's budget through the bypass, at their sign-off.
+held the core reset's budget through the bypass, at their sign-off. The
+r24 and r25 rows are the partitions and the ECO bank on the final stage
+that removes supply vias drawn past their strap and grows the grid's M3
+pads at short gaps, at their sign-off with hold at FF: r24 completed an
+earlier build folder, r25 built them again from an empty one.
 
 Records:
 
@@ -132,3 +142,6 @@ Records:
 - r20, the top on the frozen outline and the banks' clock-pin slews: the floorplan check's die item, the top's east strip, bank 0's clock tap, the top at SIGNOFF PASS and the ECO top open on the listed bench item (r20_top_outline.rst)
 - r21, the register unit when a core reset meets an access: the cause, the two reset checks failing before the change and passing after it, every level built again and signed off, and flat timing's miss in scan shift on the top's reset branch (r21_register_reset.rst)
 - r22, the top's flow holding its part of the core reset's path through the synchronizer bypass to its budget: the paths that the flow did not hold, the budget, flat timing failing on r21 and passing on both tops laid out again, and their sign-off (r22_reset_budget.rst)
+- r23, the M6 bends and the M3 gaps at short ends in the final GDS: their cause, the final stage's via and pad mends and the layout rule measure (r23_layout_rules.rst)
+- r24, every level of both revisions on the mended final stage but the ECO top: layout rule counts before and after, and the partitions' and the ECO bank's sign-off (r24_layout_rules.rst)
+- r25, every level built again from an empty build folder on the mended final stage: the partitions and the ECO bank equal to r24, and the top unfinished (r25_rebuild.rst)

@@ -32,34 +32,41 @@ Release 2.0 is the 1.1 GHz grade of the specification's section Speed
 grades: `core_clk` at 909 ps at SS, the same function, outline, pipeline
 and cycle counts, and the port budgets derived again from the 879 ps that
 a level-to-level path has after the 30 ps of uncertainty (specification,
-Port budgets). It has not been released. Run records r18 to r24 give the
+Port budgets). It has not been released. Run records r18 to r25 give the
 measurement at 909 ps and each attempt, with its paths and the reason for
 the next. Where the dev build stands: r24 (record
-`runs/r24_layout_rules.rst`) is the build on the flow of commit `e402190`,
-whose final stage removes supply vias that the GDS draws past their strap
-and grows the grid's M3 pads where a short end stands closer to a wire than
-the design rule manual asks. On r24 the front and the bank give SIGNOFF
-PASS and the ECO bank SIGNOFF OPEN on listed items only, and `make
-layout-rules` passes on the front, the bank, the top and the ECO bank. The
-top's sign-off on r24 has not finished (every check that ended passed; drc,
-gate-level simulation, mutants and goals had not ended), and the ECO top is
-not built on r24 yet, so the rows of the top and the ECO top give r22,
-whose layouts have the faults that the mend removes. The own checks in the
-partitions' rows (SLVT, own drop, scan flush) are those of r19 and r21;
-`make checks` has not been run on r24:
+`runs/r24_layout_rules.rst`) and r25 (record `runs/r25_rebuild.rst`) are
+builds on the flow of commit `e402190`, whose final stage removes supply
+vias that the GDS draws past their strap and grows the grid's M3 pads where
+a short end stands closer to a wire than the design rule manual asks. r25
+built every level again from an empty build folder: the front, the bank
+and the ECO bank came out with r24's final-stage counts and every figure
+that `signoff run --record` records, and give SIGNOFF PASS (front, bank)
+and SIGNOFF OPEN on listed items only (ECO bank); `make layout-rules`
+passes on all three. The top's last finished mended layout is r24's (commit
+`d78d944`), on which `make layout-rules` passes but whose sign-off did not
+finish (every check that ended passed; drc, gate-level simulation, mutants
+and goals had not ended); r25's top had not finished its stages when its
+record was written, and the ECO top has no mended layout yet. The rows of
+the top and the ECO top therefore give r22, whose layouts have the faults
+that the mend removes.
+The own checks in the partitions' rows (SLVT, own drop, scan flush) are
+r25's, and equal r19's and r21's; r25 also passed the floorplan, four-state,
+synchronizer, reset and register reset checks. `make checks` on the tops
+has not been run on the mended layout:
 
 | Configuration | State on the dev build | Setup at SS | Hold at FF | Run |
 | --- | --- | --- | --- | --- |
-| `saa_front` | SIGNOFF PASS (`signoff run --record`): 19.45 mW, SLVT 6.1%, own drop 0.26% VDD and 0.22% VSS, scan flush 8 of 8 chains | +16.1 ps (sign-off) | +5.9 ps (sign-off) | r24; own checks r19, r21 |
-| `saa_bank` | SIGNOFF PASS (`signoff run --record`): 63.88 mW, SLVT 6.3%, own drop 0.23% VDD and 0.27% VSS at the specification's SRAM power, scan flush 4 of 4 chains | +25.3 ps (sign-off) | +7.3 ps (sign-off) | r24; own checks r19, r21 |
+| `saa_front` | SIGNOFF PASS (`signoff run --record`): 19.45 mW, SLVT 6.1%, own drop 0.26% VDD and 0.22% VSS, scan flush 8 of 8 chains | +16.1 ps (sign-off) | +5.9 ps (sign-off) | r24 and r25; own checks r25 |
+| `saa_bank` | SIGNOFF PASS (`signoff run --record`): 63.88 mW, SLVT 6.3%, own drop 0.23% VDD and 0.27% VSS at the specification's SRAM power, scan flush 4 of 4 chains | +25.3 ps (sign-off) | +7.3 ps (sign-off) | r24 and r25; own checks r25 |
 | `saa` | SIGNOFF PASS (`signoff run --record`, 29 passed): die 232.20 x 328.86 um on the outline at RTL freeze, 292.03 mW; scan flush 27 of 27 chains, SLVT 4.4%, own drop 0.39% VDD and 0.40% VSS, every partition clock pin within 0.2 ps of its views' slew; flat timing passes in both modes | +20.1 ps (sign-off) | +2.1 ps (sign-off) | r22 |
-| `saa_bank_eco` | SIGNOFF OPEN (`--record` wrote its figures): every check passes but the revision B bench run `+test=random +seed=9 +then=eco_dumps`, which stops on its own set-up check at 909 ps, and the gate-level runs, coverage and mutants that need it; all are listed in `signoff/pending`. 1 cell added, 1 removed, 0 moved | +25.3 ps (sign-off) | +7.3 ps (sign-off) | r24 |
+| `saa_bank_eco` | SIGNOFF OPEN (`--record` wrote its figures): every check passes but the revision B bench run `+test=random +seed=9 +then=eco_dumps`, which stops on its own set-up check at 909 ps, and the gate-level runs, coverage and mutants that need it; all are listed in `signoff/pending`. 1 cell added, 1 removed, 0 moved | +25.3 ps (sign-off) | +7.3 ps (sign-off) | r24 and r25 |
 | `saa_eco` | SIGNOFF OPEN (`--record` wrote its figures): `goals` and every other check pass but the same listed bench item with its gate-level runs, coverage and mutants, and `levels`, which waits on the ECO bank. 22 cells added, 3 removed, 0 moved (22 of 300); 292.03 mW; flat timing passes in both modes | +20.1 ps (sign-off) | +7.1 ps (sign-off) | r22 |
 
 Both grades side by side, revision A (release 1.1 is signed off; the
 1.1 GHz column is the dev build, not a release):
 
-| Target | Limit | 1.0 GHz, release 1.1 (r17) | 1.1 GHz, dev build (partitions r21 and r24, tops r22) |
+| Target | Limit | 1.0 GHz, release 1.1 (r17) | 1.1 GHz, dev build (partitions r21, r24 and r25, tops r22) |
 | --- | --- | --- | --- |
 | `core_clk` at SS | 1000 ps, 909 ps | 1000 ps | 909 ps |
 | Setup at SS (sign-off) | at least 0 | front +35.3, bank +2.3, top +18.2 ps | front +16.1, bank +25.3, top +20.1 ps |
@@ -75,11 +82,12 @@ Both grades side by side, revision A (release 1.1 is signed off; the
 
 Open for release 2.0:
 
-- On the r24 layout: the top's sign-off and its drc with `--seed 1` have
-  not finished, the ECO top is not built, so neither it nor its sign-off,
-  drc with `--seed 1` and layout rule measure has a result, `make checks`
-  and the hand-off folders of both revisions are not made, and the figures
-  of the top and the ECO top above are r22's.
+- On the mended layout: no top has a finished sign-off or a finished drc
+  with `--seed 1`; the ECO top is not built, so it has no layout rule
+  measure; `make checks` on the tops and the hand-off folders of both
+  revisions are not made; one `make signoff` from a clean checkout has not
+  been run to its end. The figures of the top and the ECO top above are
+  r22's.
 
 - The release run, from a clean clone with a copy of the locked limits
   beside it and an empty build folder, and its comparison with the dev
