@@ -111,14 +111,20 @@ The top
 The top's synthesis ended at 15:04, its floorplan started at 18:52, once
 the front's last view was written. Its stages to routing took 9.2 min and
 its routing 33.5 min (12.3 GB). Its repair stage on the extracted layout
-read, before its first round::
+read (log ``5_eco.log``)::
 
     5_eco: routed layout as extracted, setup wns 20.1 ps tns 0.0 ps, hold wns -8.9 ps, 0 slew violations
+    5_eco: hold margin 5.0 ps
     5_eco: round 1, repaired with estimates on the changed nets, setup wns 20.1 ps tns 0.0 ps, hold wns 7.0 ps, 0 slew violations
+    5_eco: round 1, 51 cells new or resized, 102 nets routed again
+    5_eco: round 1, routed layout as extracted, setup wns 20.1 ps tns 0.0 ps, hold wns 2.1 ps, 0 slew violations
+    5_eco: round 2, repaired with estimates on the changed nets, setup wns 20.1 ps tns 0.0 ps, hold wns 7.1 ps, 0 slew violations
+    5_eco: round 2, 5 cells new or resized, 10 nets routed again
 
-and was in the detailed routing of its first round when this record was
-written. The top's later stages, its views, and the ECO top's stages after
-its synthesis had not run.
+and was in the detailed routing of its second round when this record was
+written; its hold after the routed first round is r22's +2.1 ps. The
+top's later stages, its views, and the ECO top's stages after its
+synthesis had not run.
 
 What was not run
 ----------------
